@@ -47,12 +47,20 @@ test ci: model-test bench occ-sim reset-sim flow-ci early
 # sign-off of the whole design from a clean build
 own-checks: occ-sim reset-sim flow-check-floorplan clock-report chain-sim
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
+# The own checks and the sign-off run both run; the target fails if either fails,
+# and build/own-checks.status keeps the own checks' exit status (each of them runs).
 signoff: model-test bench finish views
-	-$(MAKE) --no-print-directory own-checks CHAIN_DB=$(FLOW_BUILD)/6_final.odb
-	$(MAKE) --no-print-directory signoff-run
+	@mkdir -p build; \
+	$(MAKE) -k --no-print-directory own-checks CHAIN_DB=$(FLOW_BUILD)/6_final.odb; own=$$?; \
+	echo "own checks exit $$own" > build/own-checks.status; \
+	$(MAKE) --no-print-directory signoff-run; run=$$?; \
+	echo "own checks exit $$own, signoff run exit $$run"; \
+	[ $$own -eq 0 ] && [ $$run -eq 0 ]
 
 clean:
 	rm -rf build/*

@@ -12,7 +12,8 @@ BACKEND_ENV = PDAF_SDC=$(FLOW_SDC) PLATFORM_DIR=$(IHP_PLATFORM_DIR) SRAM_DIR=$(S
   PDAF_OUT_DIR=$(BACKEND_BUILD)
 
 # inputs of each stage, the previous stage's output among them
-cts_inputs = $(BACKEND_BUILD)/7_detail_place.odb $(BACKEND_SESSION) $(BACKEND_DIR)/cts.tcl
+cts_inputs = $(BACKEND_BUILD)/7_detail_place.odb $(BACKEND_SESSION) $(BACKEND_DIR)/cts.tcl \
+  $(BACKEND_DIR)/hold_shift.tcl
 global_route_inputs = $(BACKEND_BUILD)/8_cts.odb $(BACKEND_SESSION) $(BACKEND_DIR)/global_route.tcl
 route_inputs = $(BACKEND_BUILD)/9_global_route.odb $(BACKEND_SESSION) $(BACKEND_DIR)/route.tcl
 eco_inputs = $(BACKEND_BUILD)/10_route.odb $(BACKEND_SESSION) $(BACKEND_DIR)/eco.tcl
@@ -35,8 +36,10 @@ endef
 .PHONY: cts global-route route eco finish views clock-report
 
 $(BACKEND_BUILD)/hash/cts: $(BACKEND_BUILD)/7_detail_place.odb
+# The tree and func repair, then hold in shift mode in a session of its own
 $(BACKEND_BUILD)/8_cts.odb: $(BACKEND_BUILD)/hash/cts
-	$(call backend_stage,cts,$(BACKEND_BUILD)/7_detail_place.odb)
+	$(call backend_stage,cts,$(BACKEND_BUILD)/7_detail_place.odb,PDAF_OUT_NAME=8_2_func.odb)
+	$(call backend_stage,hold_shift,$(BACKEND_BUILD)/8_2_func.odb)
 
 # Stops without a database short of detailed routing when timing is too far off.
 $(BACKEND_BUILD)/hash/global_route: $(BACKEND_BUILD)/8_cts.odb

@@ -143,6 +143,53 @@ proc build_leaves {head_net sinks} {
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 
+# Clock ports. Each raw clock port drives one buffer beside its pin. That buffer
+# drives the OCC's gate and mux inputs directly, and the OCC's own registers on
+# the raw clock through buffers of eight loads at most, so no port drives more than
+# one pin and every register hangs on a tree cell (Liberty's fanout limit of 8).
+set port_buffer_cell [stage_env PDAF_PORT_BUFFER_CELL sg13g2_buf_8]
+set port_group_cell [stage_env PDAF_PORT_GROUP_CELL sg13g2_buf_4]
+foreach port {clk_core clk_rd clk_reg scan_clk} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set registers {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[clock_sink_pin $iterm] && ![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
+      lappend registers [list $iterm {*}[inst_centre $inst]]
+    } else {
+      lappend others $iterm
+    }
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set root_net [clock_buffer ${port}_port_buffer $port_buffer_cell $x $y $net]
+  foreach iterm $others {
+    move_load $iterm $root_net
+  }
+  set index 0
+  if {[llength $registers] > 0} {
+    foreach group [split_groups $registers [expr {int(ceil([llength $registers] / 8.0))}]] {
+      set points {}
+      foreach item $group {
+        lappend points [lrange $item 1 2]
+      }
+      lassign [centroid $points] gx gy
+      set group_net [clock_buffer ${port}_port_group_$index $port_group_cell $gx $gy $root_net]
+      foreach item $group {
+        move_load [lindex $item 0] $group_net
+      }
+      incr index
+    }
+  }
+  puts "$port: port buffer drives [llength $others] clock cells and $index register groups of [llength $registers] registers"
+}
+
 # clk_core loads behind the OCC
 set core_root [domain_root_net clk_core]
 set gates {}
@@ -483,15 +530,22 @@ foreach domain {clk_core clk_rd clk_reg} {
   }
 }
 
-set rd_target [stage_env PDAF_RD_INSERTION 2.45]
-for {set round 0} {$round < 8} {incr round} {
-  set cell [pad_cell [expr {$rd_target - [domain_summary clk_rd]}]]
-  if {$cell eq ""} {
-    break
+# clk_rd and clk_reg are raised as a whole to targets near clk_core's mean arrival:
+# clk_rd for its pixel-port budgets, clk_reg because in test scan_clk reaches its
+# registers and clk_core's macros and flops through both trees, and a short clk_reg
+# tree gave 1.9 ns of hold misses into the gain table and a scan-out port far from
+# the mean.
+foreach {domain variable default} {clk_rd PDAF_RD_INSERTION 2.45 clk_reg PDAF_REG_INSERTION 2.40} {
+  set target [stage_env $variable $default]
+  for {set round 0} {$round < 8} {incr round} {
+    set cell [pad_cell [expr {$target - [domain_summary $domain]}]]
+    if {$cell eq ""} {
+      break
+    }
+    set name ${domain}_delay_$round
+    insert_buffer -buffer_cell $cell -net [[domain_root_net $domain] getName] \
+      -buffer_name $name -net_name ${name}_net
   }
-  set name clk_rd_delay_$round
-  insert_buffer -buffer_cell $cell -net [[domain_root_net clk_rd] getName] \
-    -buffer_name $name -net_name ${name}_net
 }
 
 global_connect
@@ -510,7 +564,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -verbose
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin [stage_env PDAF_HOLD_MARGIN 0.1] -verbose
+# SRAM input pins first, each with its own delay cell; then the stock repair for the
+# registers, which may not take setup below the margin that global routing costs.
+set hold_margin [stage_env PDAF_HOLD_MARGIN 0.1]
+repair_macro_hold cts $hold_margin [stage_env PDAF_MACRO_HOLD_SETUP_GUARD 1.0] 4 -placement
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin \
+  -setup_margin [stage_env PDAF_HOLD_SETUP_MARGIN 0.6] -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -522,4 +583,4 @@ report_design_area
 foreach domain {clk_core clk_rd clk_reg} {
   domain_summary $domain
 }
-write_db $output_dir/8_cts.odb
+write_db $output_dir/[stage_env PDAF_OUT_NAME 8_cts.odb]

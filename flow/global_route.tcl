@@ -48,13 +48,19 @@ estimate_parasitics -global_routing
 report_stage "global route"
 
 # Repair on global-route parasitics, then reroute what moved
-repair_design -verbose
+# Slew and capacitance with a margin, since long nets to the SRAM pins read
+# slower once routed in detail than on these estimates.
+repair_design -slew_margin [stage_env PDAF_GRT_SLEW_MARGIN 30] \
+  -cap_margin [stage_env PDAF_GRT_CAP_MARGIN 20] -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin [stage_env PDAF_HOLD_MARGIN 0.1] -verbose
+set hold_margin [stage_env PDAF_HOLD_MARGIN 0.1]
+repair_macro_hold global_route $hold_margin [stage_env PDAF_MACRO_HOLD_SETUP_GUARD 1.0] 3 -global_routing
+repair_timing -hold -hold_margin $hold_margin \
+  -setup_margin [stage_env PDAF_GRT_HOLD_SETUP_MARGIN 0.1] -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -228,3 +228,85 @@ proc rename_clashing_nets {} {
   }
   puts "renamed $count nets that shared an instance's name"
 }
+
+# Hold at the SRAM inputs. The macros need up to 1 ns of hold on their data and
+# address pins, and the stock hold repair puts its delay cells on nets that the
+# long paths share (an accumulator's carry chain took four, 3 ns, on its way to
+# A_DIN). Here each short pin gets its own delay cell, driving that pin alone, so
+# only paths into that pin are slowed. Pins with less setup slack than the guard
+# plus the cell's slow delay are left to the stock repair and counted. The caller
+# legalises the new cells.
+set ::hold_cells {
+  sg13g2_dlygate4sd3_1 0.62
+  sg13g2_dlygate4sd2_1 0.30
+  sg13g2_dlygate4sd1_1 0.21
+  sg13g2_buf_2 0.12
+}
+set ::macro_hold_count 0
+
+proc macro_input_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+        continue
+      }
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc hold_cell_for {need} {
+  foreach {cell delay} $::hold_cells {
+    if {$delay <= $need} {
+      return [list $cell $delay]
+    }
+  }
+  return [lrange $::hold_cells end-1 end]
+}
+
+proc repair_macro_hold {label margin setup_guard rounds parasitics} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics $parasitics
+    set inserted 0
+    set held 0
+    set worst ""
+    foreach iterm [macro_input_pins] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins $name]
+      set hold [get_property $pin slack_min]
+      if {![string is double -strict $hold] || $hold >= $margin} {
+        continue
+      }
+      if {$worst eq "" || $hold < $worst} {
+        set worst $hold
+      }
+      set setup [get_property $pin slack_max]
+      lassign [hold_cell_for [expr {$margin - $hold}]] cell delay
+      if {[string is double -strict $setup] && $setup - $delay < $setup_guard} {
+        incr held
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      set cell_name macro_hold_$::macro_hold_count
+      incr ::macro_hold_count
+      insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins [list $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $cell_name -net_name ${cell_name}_net
+      incr inserted
+    }
+    puts [format "%s macro hold round %d: worst %s ns, %d delay cells, %d pins left for lack of setup slack" \
+      $label $round [expr {$worst eq "" ? "none" : [format %.3f $worst]}] $inserted $held]
+    if {$inserted == 0} {
+      break
+    }
+  }
+}

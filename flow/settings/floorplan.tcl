@@ -1,7 +1,10 @@
 # Floorplan settings (um)
 
-set core_width 2300.0
-set core_height 1530.0
+# The outline of the RTL freeze: a die of 2,296 x 1,540 um. Its rows, on the site
+# and row grid, give a core of 2,275.68 x 1,515.78 um against the 2,276 x 1,517 um
+# that 52% of cells and macros at 1.5:1 calls for.
+set core_width 2276.0
+set core_height 1520.0
 set core_margin 10.0
 set core_site CoreSite
 set south_gap 70.0
