@@ -45,7 +45,7 @@ early: $(FLOW_BUILD)/5_global_place.odb
 test ci: model-test bench occ-sim reset-sim flow-ci early
 
 # sign-off of the whole design from a clean build
-own-checks: occ-sim reset-sim flow-check-floorplan clock-report chain-sim
+own-checks: occ-sim reset-sim flow-check-floorplan clock-report reset-clear chain-sim
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -56,7 +56,7 @@ signoff-run:
 # and build/own-checks.status keeps the own checks' exit status (each of them runs).
 signoff: model-test bench finish views
 	@mkdir -p build; \
-	$(MAKE) -k --no-print-directory own-checks CHAIN_DB=$(FLOW_BUILD)/6_final.odb; own=$$?; \
+	$(MAKE) -k --no-print-directory own-checks CHAIN_DB=$(FLOW_BUILD)/6_final.odb CHECK_ODB=$(FLOW_BUILD)/6_final.odb; own=$$?; \
 	echo "own checks exit $$own" > build/own-checks.status; \
 	$(MAKE) --no-print-directory signoff-run; run=$$?; \
 	echo "own checks exit $$own, signoff run exit $$run"; \

@@ -175,7 +175,7 @@ row buffer data       clk_rd, clk_core    two-port macro, ordered by the row req
 Resets
 ~~~~~~
 
-Each domain has its own active-low reset port. Each reset is taken through a two-flop synchroniser on its own clock on assertion as well as release, so no flop that drives a macro pin changes between clock edges. In ``test_mode`` the synchronisers are bypassed. Every reset must be held low for at least 320 ns, which is 16 cycles of clk_reg, the slowest functional clock. That covers the reset synchroniser and the partner's synchroniser and reply on every handshake that the reset must clear. The clocks keep running during a reset.
+Each domain has its own active-low reset port. Each reset is taken through a two-flop synchroniser on its own clock on assertion as well as release, so the flops that a reset clears start to change only after a clock edge. The clear must reach every macro write enable, and every flop without a reset, by the next edge, so that no write takes a row while its data and address are changing; a macro's other pins may settle later, since without a write they matter only to a read, whose data goes to read registers that the reset holds clear. ``make reset-clear`` times these paths through the flops' clear arcs, which the timer otherwise leaves out. In ``test_mode`` the synchronisers are bypassed. Every reset must be held low for at least 320 ns, which is 16 cycles of clk_reg, the slowest functional clock. That covers the reset synchroniser and the partner's synchroniser and reply on every handshake that the reset must clear. The clocks keep running during a reset.
 
 A reset of one domain alone does this:
 
@@ -267,9 +267,11 @@ Clock tree and insertion
 
 Insertion is measured from the port to every flop and macro clock pin behind each OCC, at the slow corner with 5% OCV, and must stay within 2.7 ns on clk_core and clk_rd in the func and capture modes. Skew within a domain must stay within 0.6 ns.
 
-clk_core reaches about 5,500 flops and eight macro clock pins across the die. Its budget is 0.65 ns for the port buffer and the OCC, 0.95 ns for a trunk from the south-centre pin to the die centre and an H-tree to regional taps, and 1.0 ns for the leaf levels, which leaves 0.1 ns. A correlator clock gate (a drive-1 cell) and the three buffer levels that fan it out to 880 flops take about 0.95 ns with the derate, so each gate sits at its regional tap in place of a buffer level, and the free-running branches of that tap are built to the same depth. The macro rows block Metal1 to Metal4, so the trunk runs on Metal5 and TopMetal1 with a non-default rule. Macro clock pins are balanced with the flops, because the read paths close without an early macro clock. Hold at the macro inputs then needs added delay.
+clk_core reaches about 5,500 flops and eight macro clock pins across the die. Its budget is 0.65 ns for the port buffer and the OCC, 0.95 ns for a trunk from the south-centre pin to the die centre and an H-tree to regional taps, and 1.0 ns for the leaf levels, which leaves 0.1 ns. A correlator clock gate (a drive-1 cell) and the three buffer levels that fan it out to 880 flops take about 0.95 ns with the derate, so each gate sits at its regional tap in place of a buffer level, and the free-running branches of that tap are built to the same depth. The macro rows block Metal1 to Metal4, so the trunk runs on Metal5 and TopMetal1 with a non-default rule. Macro clock pins are balanced with the flops, because the read paths close without an early macro clock. Hold at the macro inputs then needs added delay: up to 1 ns at the slow corner, which each short macro input pin gets from delay cells of its own at the pin, so that paths sharing the logic before it (the accumulator's carry chain) are not slowed.
 
 The readout launches pixel data on a clock whose insertion it builds to 2.7 ns. clk_rd serves only the input channel, so its tree is small, and it is built with delay at its root to an insertion between 2.2 and 2.7 ns at the pixel registers. Otherwise an input path that passes sign-off against the block's own mean arrival would fail setup on the die by the difference.
+
+clk_reg is built the same way, with delay at its root to about 2.4 ns. In test, scan_clk reaches clk_reg's registers and clk_core's flops and macros through both trees, and the gain table's inputs come from clk_reg registers, so a short clk_reg tree would cost hold there and put the clk_reg chain's scan-out far from the mean arrival. Each raw clock port drives a single buffer beside its pin; the OCC's registers on the raw clock hang on buffers below it, eight loads at most.
 
 Power grid
 ----------
@@ -281,4 +283,4 @@ RTL freeze
 
 The RTL is frozen from the first full pass to GDS on. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and the reason goes in its commit message.
 
-The first full pass placed and routed 38,847 standard cells of 664,172 um2 (clock tree and repair buffers included, fill left out) beside 1,131,532 um2 of macros. At 52% utilisation (cells and macros over the core) that needs a core of 3,453,277 um2, which at 1.5:1 with the long side west to east is 2,276 x 1,517 um. With the margins of the first pass (10.08 um west and east, 11.34 um north and south) the die is 2,296 x 1,540 um, or 3.536 mm2. This outline is fixed for every later pass. The first pass itself ran on a core of 2,300 x 1,527 um, at 51.1%.
+The first full pass placed and routed 38,847 standard cells of 664,172 um2 (clock tree and repair buffers included, fill left out) beside 1,131,532 um2 of macros. At 52% utilisation (cells and macros over the core) that needs a core of 3,453,277 um2, which at 1.5:1 with the long side west to east is 2,276 x 1,517 um. With the margins of the first pass (10.08 um west and east, 11.34 um north and south) the die is 2,296 x 1,540 um, or 3.536 mm2. This outline is fixed for every later pass: the floorplan takes a die of 2,296 x 1,540 um, whose rows on the site and row grid give a core of 2,275.68 x 1,515.78 um. The first pass itself ran on a core of 2,300 x 1,527 um, at 51.1%.

@@ -33,7 +33,7 @@ define backend_stage
 	@tail -n 1 $(BACKEND_BUILD)/logs/$(1)$(4).log
 endef
 
-.PHONY: cts global-route route eco finish views clock-report
+.PHONY: cts global-route route eco finish views clock-report reset-clear
 
 $(BACKEND_BUILD)/hash/cts: $(BACKEND_BUILD)/7_detail_place.odb
 # The tree and func repair, then hold in shift mode in a session of its own
@@ -85,3 +85,14 @@ clock-report:
 	@cd $(BACKEND_ROOT) && env $(BACKEND_ENV) PDAF_DB=$(abspath $(CLOCK_ODB)) \
 	  PDAF_CLOCK_REPORT=$(BACKEND_BUILD)/reports/clock_$(basename $(notdir $(CLOCK_ODB))).rpt \
 	  timeout 1h $(OPENROAD_EXE) -no_init -no_splash -exit $(BACKEND_ROOT)/scripts/clock_report.tcl
+
+# Reset clear arcs on the final database, or on RESET_ODB
+RESET_ODB ?= $(BACKEND_BUILD)/6_final.odb
+reset-clear:
+	@test -f "$(RESET_ODB)" || { echo "reset clear timing: no database $(RESET_ODB)"; exit 1; }
+	@mkdir -p $(BACKEND_BUILD)/reports $(BACKEND_BUILD)/logs
+	@cd $(BACKEND_ROOT) && env $(BACKEND_ENV) PDAF_DB=$(abspath $(RESET_ODB)) \
+	  PDAF_RESET_REPORT=$(BACKEND_BUILD)/reports/reset_clear.rpt \
+	  timeout 1h $(OPENROAD_EXE) -threads $(BACKEND_THREADS) -no_init -no_splash -exit \
+	  $(BACKEND_ROOT)/scripts/reset_clear_timing.tcl > $(BACKEND_BUILD)/logs/reset_clear.log 2>&1; \
+	  status=$$?; grep -v "^\[" $(BACKEND_BUILD)/logs/reset_clear.log | tail -n 14; exit $$status

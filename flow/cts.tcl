@@ -98,6 +98,37 @@ proc split_groups {items count} {
     [split_groups [lrange $sorted $cut end] [expr {$count - $first_count}]]]
 }
 
+# Half-perimeter of a group's points, in database units
+proc group_span {group} {
+  set xs {}
+  set ys {}
+  foreach item $group {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# An even split by count can put a few registers in a group of eight far from the
+# rest: the reset synchroniser's two flops sat in a group with six register-port
+# flops 1,200 um away, and their clock slew missed 150 ps at the typical corner.
+# A register group wider than the span is halved until each is within it. This is
+# done in clk_rd and clk_reg: on clk_core it raised the estimated insertion by
+# 16 ps, where the routed tree has 57 ps to the 2.7 ns limit and no slew miss.
+set compact_heads {}
+proc compact_groups {groups span} {
+  set result {}
+  foreach group $groups {
+    if {[llength $group] > 1 && [group_span $group] > $span} {
+      lappend result {*}[compact_groups [split_groups $group 2] $span]
+    } else {
+      lappend result $group
+    }
+  }
+  return $result
+}
+
 # Fanout-8 levels from a branch head down to its registers, the same depth on every branch
 set leaf_depth [stage_env PDAF_LEAF_DEPTH 3]
 set leaf_count 0
@@ -107,7 +138,11 @@ proc build_leaves {head_net sinks} {
     set count [expr {int(ceil([llength $items] / 8.0))}]
     set cell [expr {$level == 1 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
     set next {}
-    foreach group [split_groups $items $count] {
+    set groups [split_groups $items $count]
+    if {$level == 1 && [$head_net getName] in $::compact_heads} {
+      set groups [compact_groups $groups [expr {[stage_env PDAF_LEAF_SPAN 400] * $::dbu}]]
+    }
+    foreach group $groups {
       set points {}
       foreach item $group {
         lappend points [lrange $item 1 2]
@@ -391,6 +426,7 @@ foreach domain {clk_rd clk_reg} {
   }
   set head_net [clock_buffer ${domain}_head $head_cell $x $y $root]
   lappend builder_nets $head_net
+  lappend compact_heads [$head_net getName]
   dict lappend domain_heads $domain [list [$block findInst ${domain}_head] A]
   foreach iterm $loads {
     set inst [$iterm getInst]

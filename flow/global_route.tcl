@@ -48,10 +48,11 @@ estimate_parasitics -global_routing
 report_stage "global route"
 
 # Repair on global-route parasitics, then reroute what moved
-# Slew and capacitance with a margin, since long nets to the SRAM pins read
-# slower once routed in detail than on these estimates.
+# Slew and capacitance with a margin, since long nets read higher once routed in
+# detail than on these estimates: the register port's output nets, 1,300 um from
+# the register block to the east edge, came out up to 22% over Liberty's 300 fF.
 repair_design -slew_margin [stage_env PDAF_GRT_SLEW_MARGIN 30] \
-  -cap_margin [stage_env PDAF_GRT_CAP_MARGIN 20] -verbose
+  -cap_margin [stage_env PDAF_GRT_CAP_MARGIN 40] -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
