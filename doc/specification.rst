@@ -271,7 +271,7 @@ clk_core reaches about 5,500 flops and eight macro clock pins across the die. It
 
 The readout launches pixel data on a clock whose insertion it builds to 2.7 ns. clk_rd serves only the input channel, so its tree is small, and it is built with delay at its root to an insertion between 2.2 and 2.7 ns at the pixel registers. Otherwise an input path that passes sign-off against the block's own mean arrival would fail setup on the die by the difference.
 
-clk_reg is built the same way, with delay at its root to about 2.4 ns. In test, scan_clk reaches clk_reg's registers and clk_core's flops and macros through both trees, and the gain table's inputs come from clk_reg registers, so a short clk_reg tree would cost hold there and put the clk_reg chain's scan-out far from the mean arrival. Each raw clock port drives a single buffer beside its pin; the OCC's registers on the raw clock hang on buffers below it, eight loads at most.
+clk_reg is built the same way, with delay at its root to about 2.4 ns on the clock-tree stage's placement estimate, which routed reads 2.0 to 2.1 ns (signoff_rebuild_2 in runs/). In test, scan_clk reaches clk_reg's registers and clk_core's flops and macros through both trees, and the gain table's inputs come from clk_reg registers, so a short clk_reg tree would cost hold there and put the clk_reg chain's scan-out far from the mean arrival. Each raw clock port drives a single buffer beside its pin; the OCC's registers on the raw clock hang on buffers below it, eight loads at most.
 
 Power grid
 ----------

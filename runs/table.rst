@@ -1,7 +1,7 @@
 Runs
 =====
 
-One row for each run that decided something, with its record beside this table. WNS and TNS are setup slack at the slow corner in the func mode. Hold is the worst hold slack over the slow and fast corners, except in the first row, which has ideal clocks and only the slow corner. Area is the standard-cell area without macros or fill. Rows up to ``route_finish`` are the flow's own timing; the ``signoff_*`` rows are the sign-off command's, on its own extraction, over every mode, so their hold is the shift mode's. ``signoff_eco_trial`` failed routing, parasitics, antenna and LVS on the clock trunk's first net, which the ECO's reroute left open, and its DRC was stopped; its record is in ``signoff_first_pass.rst``.
+One row for each run that decided something, with its record beside this table. WNS and TNS are setup slack at the slow corner in the func mode. Hold is the worst hold slack over the slow and fast corners, except in the first row, which has ideal clocks and only the slow corner. Area is the standard-cell area without macros or fill. Rows up to ``route_finish`` are the flow's own timing; the ``signoff_*`` rows are the sign-off command's, on its own extraction, over every mode, so their hold is the shift mode's. ``hold_at_macro_pins`` and ``clock_leaf_trials`` ran on a 2,296 x 1,537 um die, 3 um lower than the frozen outline. ``signoff_eco_trial`` failed routing, parasitics, antenna and LVS on the clock trunk's first net, which the ECO's reroute left open, and its DRC was stopped; its record is in ``signoff_first_pass.rst``.
 
 =====================  ==========================  ========  ========  =========  ========  ==========  ===========
 run                    stage                       WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC count   area (um2)
@@ -14,4 +14,14 @@ route_finish           ECO and finish              +0.192    0.000     -0.060   
 rebuild_global_route   global route, gate stopped  -0.283    -0.610    -0.028     0         not run     not read
 signoff_first_pass     sign-off, routed block      -0.535    -1.091    -1.888     0         0           664,172
 signoff_eco_trial      sign-off, after the ECO     met       0.000     -1.866     0         stopped     664,360
+hold_at_macro_pins     global route, repaired      +0.215    0.000     +0.029     0         not run     673,925
+clock_leaf_trials      finish, trial die           -0.047    -0.047    +0.001     0         0 (router)  674,001
+signoff_clean_rebuild  global route, repaired      +0.165    0.000     -0.011     0         not run     674,035
+signoff_clean_rebuild  finish                      +0.314    0.000     -0.013     0         0 (router)  674,405
+signoff_clean_rebuild  sign-off, clean rebuild     +0.297    0.000     +0.007     0         0           674,405
+signoff_rebuild_2      global route, repaired      -0.019    -0.019    -0.022     0         not run     676,884
+signoff_rebuild_2      finish                      -0.013    -0.013    -0.048     0         0 (router)  676,938
+signoff_rebuild_2      sign-off, run of record     -0.034    -0.034    -0.013     0         0           676,938
 =====================  ==========================  ========  ========  =========  ========  ==========  ===========
+
+``signoff.csv`` beside this table is generated: ``make signoff SIGNOFF_FLAGS=--record`` (``signoff run --record``) wrote it in ``signoff_rebuild_2``, and the sign-off's record check compares later runs with it.
