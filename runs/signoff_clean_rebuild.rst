@@ -32,7 +32,7 @@ The project's own checks on the same database (``make signoff`` runs them all): 
     clk_rd   func     clk_rd       280     2.303     2.370     2.418   0.115  pass
     clk_reg  func     clk_reg      232     2.113     2.146     2.388   0.274  pass
 
-``make reset-clear``, written after this run, on its database: judged worst slack +1.180 ns at ``u_gain.u_macro/A_WEN`` (clk_core), +4.319 ns (clk_rd), +2.879 ns (clk_reg); pass. The reported (unjudged) clk_core paths to the accumulators' A_DIN reach -2.242 ns.
+``make reset-clear``, written after this run, on its database: judged worst slack +1.180 ns at ``u_gain.u_macro/A_WEN`` (clk_core), +4.319 ns (clk_rd), +2.879 ns (clk_reg); pass. The reported (unjudged) clk_core paths to the accumulators' A_DIN reach -2.242 ns. The script was seen to fail on bad inputs: with ``PDAF_RESET_MARGIN=2.0`` it printed ``clk_core u_rst_core ... FAIL slack under 2.000`` and exited 1 (on the first pass's database), and with a database path that does not exist it printed ``reset clear timing: FAIL`` and exited 2.
 
 Fixes taken into the next commit (264bff5)
 ------------------------------------------
