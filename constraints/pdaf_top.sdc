@@ -120,10 +120,56 @@ set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# outside trees
+# The readout's, the packer's and the register master's trees are built to
+# 2.7 ns at the slow corner, and scale to the typical and fast corners as this
+# block's clk_core tree does. Every budget below counts from a reference
+# register near this block's mean arrival, which is earlier, so the input
+# maximum gains the outside tree's lag and the output minimum loses it. The
+# lag is taken against the reference's late edge at each loaded corner, and
+# with several corners loaded the largest one serves them all. Before the
+# tree both sides are ideal and the lag is zero.
+set outside_insertion {slow 2.70 typical 1.73 fast 1.13}
+
+proc pdaf_corner_role {corner} {
+    set role $corner
+    foreach name {::SIGNOFF_ROLE ::env(SIGNOFF_ROLE) ::pdaf_stage_corner} {
+        if {$corner ni {slow typ fast} && [info exists $name]} {
+            set role [set $name]
+            break
+        }
+    }
+    if {$role eq "typ"} {
+        set role typical
+    }
+    if {$role ni {slow typical fast}} {
+        error "pdaf_top.sdc: no corner role for corner $corner"
+    }
+    return $role
+}
+
+proc pdaf_outside_lag {clock words} {
+    if {[llength $words] < 4} {
+        return 0.0
+    }
+    set vertex [lindex [[lindex $words 3] vertices] 0]
+    set lag 0.0
+    dict for {key seconds} [::clock_arrival::edges $vertex rise max] {
+        lassign $key name corner
+        if {$name ne $clock} {
+            continue
+        }
+        set outside [dict get $::outside_insertion [pdaf_corner_role $corner]]
+        set lag [expr {max($lag, $outside - [sta::time_sta_ui $seconds])}]
+    }
+    return [format %.3f $lag]
+}
+
 # pixel input, clk_rd
 if {!$shift} {
     set outside [at_mean_arrival clk_rd]
-    set_input_delay {*}$outside -max 3.8 $pixel_inputs
+    set lag [pdaf_outside_lag clk_rd $outside]
+    set_input_delay {*}$outside -max [expr {3.8 + $lag}] $pixel_inputs
     set_input_delay {*}$outside -min 0.0 $pixel_inputs
 }
 
@@ -137,10 +183,11 @@ if {$shift} {
     set_false_path -to $stream_outputs
 } else {
     set outside [at_mean_arrival clk_core]
-    set_input_delay {*}$outside -max 4.2 $stream_inputs
+    set lag [pdaf_outside_lag clk_core $outside]
+    set_input_delay {*}$outside -max [expr {4.2 + $lag}] $stream_inputs
     set_input_delay {*}$outside -min 0.0 $stream_inputs
     set_output_delay {*}$outside -max 4.2 $stream_outputs
-    set_output_delay {*}$outside -min 0.0 $stream_outputs
+    set_output_delay {*}$outside -min [expr {-$lag}] $stream_outputs
 }
 
 # register port, clk_reg (scan_clk through the clk_reg mux in test)
@@ -152,11 +199,15 @@ if {$shift} {
     # The register outputs toggle with the shifted data and nobody samples them.
     set_false_path -to $register_outputs
 } else {
-    set outside [at_mean_arrival [expr {$func ? "clk_reg" : "scan_clk"}]]
-    set_input_delay {*}$outside -max 8.0 $register_inputs
+    # In capture the tester drives the port on scan_clk, which has no stated
+    # outside tree, so only func takes the lag.
+    set register_clock [expr {$func ? "clk_reg" : "scan_clk"}]
+    set outside [at_mean_arrival $register_clock]
+    set lag [expr {$func ? [pdaf_outside_lag clk_reg $outside] : 0.0}]
+    set_input_delay {*}$outside -max [expr {8.0 + $lag}] $register_inputs
     set_input_delay {*}$outside -min 0.0 $register_inputs
     set_output_delay {*}$outside -max 8.0 $register_outputs
-    set_output_delay {*}$outside -min 0.0 $register_outputs
+    set_output_delay {*}$outside -min [expr {-$lag}] $register_outputs
 }
 
 # scan chains, scan_clk

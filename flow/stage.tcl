@@ -50,6 +50,8 @@ proc load_stage {odb corners} {
       }
     }
   } else {
+    # The SDC's port budgets look up the outside trees by corner.
+    set ::pdaf_stage_corner $corners
     foreach library [corner_libraries $corners] {
       read_liberty $library
     }
@@ -309,4 +311,35 @@ proc repair_macro_hold {label margin setup_guard rounds parasitics} {
       break
     }
   }
+}
+
+# Clock network: nets from the clock ports through buffers, delay cells, muxes
+# and gates, and the cells that pass the clock, each as a dict by name
+proc clock_network {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set cells [dict create]
+  set queue {}
+  foreach port {clk_core clk_rd clk_reg scan_clk} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [clock_through_pin $iterm]} {
+        set inst [$iterm getInst]
+        dict set cells [$inst getName] $inst
+        set next [[output_iterm $inst] getNet]
+        if {$next ne "NULL"} {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return [list $nets $cells]
 }
