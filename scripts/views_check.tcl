@@ -9,16 +9,43 @@ set work_dir [stage_env PDAF_WORK_DIR $output_dir/views_check]
 set report_file [stage_env PDAF_VIEWS_REPORT ""]
 set threads [stage_env PDAF_THREADS 2]
 set tolerance_pct 2.0
+
+# A difference is taken against the block's value, or against this floor when the
+# block's value is smaller, so no arc is held to less than 2 ps.
+set floor_ns 0.1
+
 set design pdaf_top
 set modes {func shift capture}
 set corners {slow typ fast}
 
-# Arcs compared in each mode: a setup arc from an input port and a clock-to-output
-# arc, each against its clock. Shift leaves only the scan ports timed.
+# Arcs compared in each mode, as kind, port and clock. Shift leaves only the scan
+# ports timed. There test_si[5] has the largest hold requirement of the scan inputs
+# and test_so[3] one of the shortest clock-to-output delays at the fast corner.
+# write_timing_model gives an output one clock-to-output arc, from its longest
+# path, so output_min holds that arc against the block's shortest path.
 set arcs {
-  func    {input pix_data[0] input_clock clk_rd   output crv_data[0] output_clock clk_core}
-  capture {input reg_wdata[0] input_clock scan_clk output reg_rdata[0] output_clock scan_clk}
-  shift   {input test_si[0] input_clock scan_clk  output test_so[0] output_clock scan_clk}
+  func {
+    setup pix_data[0] clk_rd
+    hold pix_valid clk_rd
+    hold crv_ready clk_core
+    output_max crv_data[0] clk_core
+    output_min crv_valid clk_core
+    output_min reg_ack clk_reg
+  }
+  capture {
+    setup reg_wdata[0] scan_clk
+    hold pix_valid clk_rd
+    hold crv_ready clk_core
+    output_max reg_rdata[0] scan_clk
+    output_min crv_valid clk_core
+    output_min reg_ack scan_clk
+  }
+  shift {
+    setup test_si[0] scan_clk
+    hold test_si[5] scan_clk
+    output_max test_so[0] scan_clk
+    output_min test_so[3] scan_clk
+  }
 }
 
 proc result {args} {
@@ -109,39 +136,53 @@ if {$part eq "block"} {
   file delete $model_sdc
   set_propagated_clock [all_clocks]
   unset_timing_derate
-  set arc [dict get $::arcs $mode]
 
-  # Setup arc: data delay from the port less the capture clock's latency, plus setup
-  set input [get_ports [dict get $arc input]]
-  foreach edge {rise fall} {
+  # Input constraint: data delay from the port against the capture clock's
+  # latency and the check, the binding register path taken
+  proc input_constraint {port clock edge path_delay} {
     set worst ""
-    foreach path_end [find_timing_paths -${edge}_from $input -path_delay max \
+    foreach path_end [find_timing_paths -${edge}_from [get_ports $port] -path_delay $path_delay \
                         -group_path_count 100000 -endpoint_path_count 1] {
-      if {![$path_end is_check] || [get_name [$path_end target_clk]] ne [dict get $arc input_clock]} {
+      if {![$path_end is_check] || [get_name [$path_end target_clk]] ne $clock} {
         continue
       }
       set path [$path_end path]
-      set value [expr {[$path_end data_arrival_time] - [[$path start_path] arrival] \
-                        - [$path_end target_clk_delay] + [$path_end margin]}]
+      set data_delay [expr {[$path_end data_arrival_time] - [[$path start_path] arrival]}]
+      if {$path_delay eq "max"} {
+        set value [expr {$data_delay - [$path_end target_clk_delay] + [$path_end margin]}]
+      } else {
+        set value [expr {[$path_end target_clk_delay] - $data_delay + [$path_end margin]}]
+      }
       if {$worst eq "" || $value > $worst} {
         set worst $value
       }
     }
-    result block setup $edge [expr {$worst eq "" ? "none" : [nanoseconds $worst]}]
+    return $worst
   }
 
-  # Clock-to-output arc: arrival at the port from the clock's rising edge
-  set output [get_ports [dict get $arc output]]
-  set clock [get_clocks [dict get $arc output_clock]]
-  foreach edge {rise fall} {
-    set worst ""
-    foreach path_end [find_timing_paths -from $clock -${edge}_to $output -path_delay max -group_path_count 100] {
+  # Clock-to-output: arrival at the port from the clock's rising edge
+  proc output_arrival {port clock edge path_delay} {
+    set extreme ""
+    foreach path_end [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $port] \
+                        -path_delay $path_delay -group_path_count 100] {
       set value [$path_end data_arrival_time]
-      if {$worst eq "" || $value > $worst} {
-        set worst $value
+      if {$extreme eq "" || ($path_delay eq "max" ? $value > $extreme : $value < $extreme)} {
+        set extreme $value
       }
     }
-    result block output $edge [expr {$worst eq "" ? "none" : [nanoseconds $worst]}]
+    return $extreme
+  }
+
+  foreach {kind port clock} [dict get $::arcs $mode] {
+    foreach edge {rise fall} {
+      switch $kind {
+        setup { set value [input_constraint $port $clock $edge max] }
+        hold { set value [input_constraint $port $clock $edge min] }
+        output_max { set value [output_arrival $port $clock $edge max] }
+        output_min { set value [output_arrival $port $clock $edge min] }
+      }
+      result block $kind $port $edge [expr {$value eq "" ? "none" : [nanoseconds $value]}]
+    }
   }
   exit 0
 }
@@ -304,18 +345,18 @@ foreach mode $modes {
 }
 
 # Liberty models, against the block in the same mode and corner
-set comparisons {}
+set compared 0
+set worst_difference 0.0
+set worst_label none
 foreach mode $modes {
   foreach corner $corners {
     set lib $views_dir/${design}_${mode}_$corner.lib
     if {![file exists $lib]} {
       continue
     }
-    set arc [dict get $arcs $mode]
+    set mode_arcs [dict get $arcs $mode]
     lassign [run_part sta [file join [file dirname [info script]] views_check_model.tcl] \
-      [list PDAF_LIB $lib PDAF_WRAPPER $work_dir/wrapper.v PDAF_DESIGN $design \
-         PDAF_INPUT [dict get $arc input] PDAF_INPUT_CLOCK [dict get $arc input_clock] \
-         PDAF_OUTPUT [dict get $arc output] PDAF_OUTPUT_CLOCK [dict get $arc output_clock]]] \
+      [list PDAF_LIB $lib PDAF_WRAPPER $work_dir/wrapper.v PDAF_DESIGN $design PDAF_ARCS $mode_arcs]] \
       status output results
     set warnings [regexp -all -inline -line {^.*(?:Warning|Error|warning|error).*$} $output]
     set model_ports {}
@@ -323,7 +364,7 @@ foreach mode $modes {
     foreach words $results {
       switch [lindex $words 0] {
         port { dict set model_ports [lindex $words 1] [lindex $words 2] }
-        model { dict set model [lrange $words 1 2] [lindex $words 3] }
+        model { dict set model [lrange $words 1 3] [lindex $words 4] }
       }
     }
     set problems {}
@@ -352,30 +393,43 @@ foreach mode $modes {
       status output results
     set block {}
     foreach words $results {
-      dict set block [lrange $words 1 2] [lindex $words 3]
+      dict set block [lrange $words 1 3] [lindex $words 4]
     }
     if {$status != 0} {
       row FAIL "block ${mode}_$corner" "session failed: [lindex [split [string trim $output] "\n"] end]"
     }
-    foreach kind {setup output} {
-      set port [dict get $arc [expr {$kind eq "setup" ? "input" : "output"}]]
-      set clock [dict get $arc [expr {$kind eq "setup" ? "input_clock" : "output_clock"}]]
+    foreach {kind port clock} $mode_arcs {
       foreach edge {rise fall} {
-        set label "$kind $port $edge"
-        set model_value [expr {[dict exists $model [list $kind $edge]] ? [dict get $model [list $kind $edge]] : "none"}]
-        set block_value [expr {[dict exists $block [list $kind $edge]] ? [dict get $block [list $kind $edge]] : "none"}]
+        set key [list $kind $port $edge]
+        set label "[string map {_ " "} $kind] $port $edge ($clock)"
+        set model_value [expr {[dict exists $model $key] ? [dict get $model $key] : "none"}]
+        set block_value [expr {[dict exists $block $key] ? [dict get $block $key] : "none"}]
         if {![string is double -strict $model_value] || ![string is double -strict $block_value]} {
           row FAIL "arc ${mode}_$corner" "$label: model $model_value, block $block_value"
           continue
         }
-        set difference [expr {abs($model_value - $block_value) / max(abs($block_value), 1e-6) * 100}]
+        set difference [expr {abs($model_value - $block_value) / max(abs($block_value), $floor_ns) * 100}]
         set verdict [expr {$difference <= $tolerance_pct ? "pass" : "FAIL"}]
-        row $verdict "arc ${mode}_$corner" [format "%-30s model %8.4f  block %8.4f ns  %6.2f%%" \
-          "$label ($clock)" $model_value $block_value $difference]
+        row $verdict "arc ${mode}_$corner" [format "%-40s model %8.4f  block %8.4f ns  %6.2f%%" \
+          $label $model_value $block_value $difference]
+        incr compared
+        if {$difference > $worst_difference} {
+          set worst_difference $difference
+          set worst_label "${mode}_$corner $label"
+        }
       }
     }
   }
 }
+
+# Every arc of every mode and corner must have been compared.
+set expected_arcs 0
+foreach mode $modes {
+  incr expected_arcs [expr {[llength [dict get $arcs $mode]] / 3 * 2 * [llength $corners]}]
+}
+row [expr {$compared == $expected_arcs && $worst_difference <= $tolerance_pct ? "pass" : "FAIL"}] "arcs" \
+  [format "%d of %d compared, worst %.2f%% (%s), tolerance %.1f%% of the block's value or of %.3f ns" \
+     $compared $expected_arcs $worst_difference $worst_label $tolerance_pct $floor_ns]
 
 set text [join [concat [list "views  $views_dir" "database  $database" ""] $rows] "\n"]
 puts $text

@@ -1,7 +1,8 @@
-# Ports and two arcs of one Liberty model, timed by sta through a wrapper netlist
+# Ports and arcs of one Liberty model, timed by sta through a wrapper netlist
 
 set lib $env(PDAF_LIB)
 set design $env(PDAF_DESIGN)
+set arcs $env(PDAF_ARCS)
 
 read_liberty $lib
 foreach port [get_lib_pins */$design/*] {
@@ -15,30 +16,50 @@ link_design ${design}_wrapper
 
 # The wrapper's clocks are propagated, as at a top with its tree built. With ideal
 # clocks sta takes the model's clock tree path off every arc. No uncertainty is
-# set, so a setup arc is the period less the slack.
+# set, so a setup arc is the period less the slack and a hold arc the negated slack.
 set period 100.0
-set input [get_ports $env(PDAF_INPUT)]
-set output [get_ports $env(PDAF_OUTPUT)]
-create_clock -name $env(PDAF_INPUT_CLOCK) -period $period [get_ports $env(PDAF_INPUT_CLOCK)]
-if {$env(PDAF_OUTPUT_CLOCK) ne $env(PDAF_INPUT_CLOCK)} {
-  create_clock -name $env(PDAF_OUTPUT_CLOCK) -period $period [get_ports $env(PDAF_OUTPUT_CLOCK)]
+set clocks {}
+foreach {kind port clock} $arcs {
+  if {$clock ni $clocks} {
+    create_clock -name $clock -period $period [get_ports $clock]
+    lappend clocks $clock
+  }
 }
 set_propagated_clock [all_clocks]
-set_input_delay 0 -clock $env(PDAF_INPUT_CLOCK) $input
-set_output_delay 0 -clock $env(PDAF_OUTPUT_CLOCK) $output
-set_load 0.020 $output
-
-foreach edge {rise fall} {
-  set path_end [lindex [find_timing_paths -${edge}_from $input -path_delay max] 0]
-  if {$path_end eq ""} {
-    puts "result model setup $edge none"
+foreach {kind port clock} $arcs {
+  if {$kind in {setup hold}} {
+    set_input_delay 0 -add_delay -clock $clock [get_ports $port]
   } else {
-    puts [format "result model setup %s %.5f" $edge [expr {$period - [$path_end slack] * 1e9}]]
+    set_output_delay 0 -add_delay -clock $clock [get_ports $port]
+    set_load 0.020 [get_ports $port]
   }
-  set path_end [lindex [find_timing_paths -${edge}_to $output -path_delay max] 0]
-  if {$path_end eq ""} {
-    puts "result model output $edge none"
-  } else {
-    puts [format "result model output %s %.5f" $edge [expr {[$path_end data_arrival_time] * 1e9}]]
+}
+
+# Each arc only against its own clock, so a missing arc is never stood in for by
+# another clock's
+foreach {kind port clock} $arcs {
+  foreach edge {rise fall} {
+    switch $kind {
+      setup {
+        set path_end [lindex [find_timing_paths -${edge}_from [get_ports $port] -to [get_clocks $clock] \
+                                -path_delay max] 0]
+        set value [expr {$path_end eq "" ? "" : $period - [$path_end slack] * 1e9}]
+      }
+      hold {
+        set path_end [lindex [find_timing_paths -${edge}_from [get_ports $port] -to [get_clocks $clock] \
+                                -path_delay min] 0]
+        set value [expr {$path_end eq "" ? "" : -[$path_end slack] * 1e9}]
+      }
+      output_max - output_min {
+        set path_end [lindex [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $port] \
+                                -path_delay [expr {$kind eq "output_max" ? "max" : "min"}]] 0]
+        set value [expr {$path_end eq "" ? "" : [$path_end data_arrival_time] * 1e9}]
+      }
+    }
+    if {$value eq ""} {
+      puts "result model $kind $port $edge none"
+    } else {
+      puts [format "result model %s %s %s %.5f" $kind $port $edge $value]
+    }
   }
 }
