@@ -10,7 +10,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 
-.PHONY: help test ci model-test bench occ-sim occ-netlist-sim reset-sim chain-sim early signoff signoff-run own-checks clean
+.PHONY: help test ci model-test bench occ-sim occ-netlist-sim reset-sim chain-sim early port-slack signoff signoff-run own-checks clean
 
 help:
 	@echo "make test        CI: model, bench and mutants, OCC and reset simulations, flow through global placement, early sign-off"
@@ -43,14 +43,18 @@ chain-sim:
 	scripts/sim_chains.sh $(CHAIN_DB) $(CHAIN_REPORT)
 
 # constraints and taps on the placed database
-early: $(FLOW_BUILD)/5_global_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_global_place.odb --out build/signoff-early
+early: $(FLOW_BUILD)/5_1_spares.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_1_spares.odb --out build/signoff-early
 
 # the test command of CI
 test ci: model-test bench occ-sim reset-sim flow-ci early
 
 # sign-off of the whole design from a clean build
-own-checks: occ-sim occ-netlist-sim reset-sim flow-check-floorplan clock-report reset-clear chain-sim views-check
+own-checks: occ-sim occ-netlist-sim reset-sim flow-check-floorplan flow-check-spares clock-report reset-clear chain-sim views-check port-slack
+
+# worst slack of each port group per mode and corner, on the final database
+port-slack:
+	scripts/port_slack.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final_ $(FLOW_BUILD)/reports/port_slack.rpt
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=

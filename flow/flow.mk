@@ -39,7 +39,9 @@ pdn_inputs = $(FLOW_BUILD)/3_scan.odb $(FLOW_SESSION) \
 global_place_inputs = $(FLOW_BUILD)/4_pdn.odb $(FLOW_SESSION) \
   $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/settings/scan.tcl \
   $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl
-resize_inputs = $(FLOW_BUILD)/5_global_place.odb $(FLOW_SESSION) \
+spares_inputs = $(FLOW_BUILD)/5_global_place.odb $(FLOW_SESSION) \
+  $(FLOW_DIR)/settings/spares.tcl $(FLOW_DIR)/spare_regions.tcl $(FLOW_DIR)/spares.tcl
+resize_inputs = $(FLOW_BUILD)/5_1_spares.odb $(FLOW_SESSION) \
   $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/resize.tcl
 detail_place_inputs = $(FLOW_BUILD)/6_resize.odb $(FLOW_SESSION) \
   $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/detail_place.tcl
@@ -61,8 +63,8 @@ define flow_stage
 	@tail -n 1 $(FLOW_BUILD)/logs/$(1).log
 endef
 
-.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-global-place flow-resize \
-  flow-place flow-ci flow-ci-check flow-check-floorplan flow-image flow-clean flow-force
+.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-global-place flow-spares flow-resize \
+  flow-place flow-ci flow-ci-check flow-check-floorplan flow-check-spares flow-image flow-clean flow-force
 
 $(FLOW_BUILD)/hash/%: flow-force
 	$(call flow_hash,$($*_inputs))
@@ -97,7 +99,11 @@ $(FLOW_BUILD)/hash/global_place: $(FLOW_BUILD)/4_pdn.odb
 $(FLOW_BUILD)/5_global_place.odb: $(FLOW_BUILD)/hash/global_place
 	$(call flow_stage,global_place)
 
-$(FLOW_BUILD)/hash/resize: $(FLOW_BUILD)/5_global_place.odb
+$(FLOW_BUILD)/hash/spares: $(FLOW_BUILD)/5_global_place.odb
+$(FLOW_BUILD)/5_1_spares.odb: $(FLOW_BUILD)/hash/spares
+	$(call flow_stage,spares)
+
+$(FLOW_BUILD)/hash/resize: $(FLOW_BUILD)/5_1_spares.odb
 $(FLOW_BUILD)/6_resize.odb: $(FLOW_BUILD)/hash/resize
 	$(call flow_stage,resize)
 
@@ -110,13 +116,17 @@ flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
 flow-scan: $(FLOW_BUILD)/3_scan.odb
 flow-pdn: $(FLOW_BUILD)/4_pdn.odb
 flow-global-place: $(FLOW_BUILD)/5_global_place.odb
+flow-spares: $(FLOW_BUILD)/5_1_spares.odb
 flow-resize: $(FLOW_BUILD)/6_resize.odb
 flow-place: $(FLOW_BUILD)/7_detail_place.odb
 
-# CI: through global placement, then the guard in every mode and the floorplan check
-flow-ci: $(FLOW_BUILD)/5_global_place.odb
+# CI: through global placement and the spares, then the guard in every mode,
+# the floorplan check and the spares check
+flow-ci: $(FLOW_BUILD)/5_1_spares.odb
 	@$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk flow-ci-check flow-check-floorplan \
 	  CHECK_ODB=$(FLOW_BUILD)/5_global_place.odb
+	@$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk flow-check-spares \
+	  CHECK_ODB=$(FLOW_BUILD)/5_1_spares.odb
 
 # the guard alone, on the global placement as it stands
 flow-ci-check:
@@ -138,6 +148,16 @@ flow-check-floorplan:
 	  $(FLOW_ROOT)/scripts/check_floorplan.tcl > logs/check_floorplan.log 2>&1; status=$$?; \
 	  grep -v "^\[" logs/check_floorplan.log | tail -n 40; \
 	  grep -q "^FLOORPLAN CHECK PASSED" logs/check_floorplan.log && [ $$status -eq 0 ]
+
+# spare groups on the latest database with spares, or on CHECK_ODB
+SPARES_ODB ?= $(CHECK_ODB)
+flow-check-spares:
+	@test -n "$(SPARES_ODB)" -a -f "$(SPARES_ODB)" || { echo "no database to check for spares"; exit 1; }
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@cd $(FLOW_ROOT) && CHECK_ODB=$(abspath $(SPARES_ODB)) PDAF_SPARES_MUTATE=$(SPARES_MUTATE) timeout 30m \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit scripts/check_spares.tcl > $(FLOW_BUILD)/logs/check_spares.log 2>&1; \
+	  status=$$?; grep -v "^\[" $(FLOW_BUILD)/logs/check_spares.log | tee $(FLOW_BUILD)/reports/spares.rpt | tail -n 16; \
+	  grep -q "^SPARES CHECK PASSED" $(FLOW_BUILD)/logs/check_spares.log && [ $$status -eq 0 ]
 
 # layout picture of the placed design
 flow-image: $(FLOW_BUILD)/7_detail_place.odb

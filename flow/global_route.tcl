@@ -5,6 +5,10 @@ source [file join [file dirname [info script]] stage.tcl]
 set input_db [stage_env PDAF_IN_DB build/flow/8_cts.odb]
 set output_dir [stage_env PDAF_OUT_DIR build/flow]
 load_stage $input_db {slow fast}
+
+# The SDC's port budgets read the clock arrivals when it is read, so the
+# placement parasitics come first; the global routes replace them below.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]

@@ -10,11 +10,13 @@ source [file join [file dirname [info script]] stage.tcl]
 set input_db [stage_env PDAF_IN_DB build/flow/8_2_func.odb]
 set output_dir [stage_env PDAF_OUT_DIR build/flow]
 load_stage $input_db {slow fast}
+
+# Parasitics ahead of the SDC, whose port budgets read the clock arrivals
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_mode_sdc shift
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-estimate_parasitics -placement
 
 puts "== shift, before"
 report_worst_slack -min -digits 3

@@ -1,6 +1,6 @@
 # Port buffers, electrical repair and setup repair on the global placement
 source $::env(FLOW_DIR)/common.tcl
-load_stage 5_global_place.odb
+load_stage 5_1_spares.odb
 
 set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
 estimate_parasitics -placement
