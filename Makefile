@@ -10,7 +10,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 
-.PHONY: help test ci model-test bench occ-sim occ-netlist-sim reset-sim chain-sim early port-slack signoff signoff-run own-checks clean
+.PHONY: help test ci model-test bench occ-sim occ-netlist-sim occ-timed-sim reset-sim chain-sim early port-slack signoff signoff-run own-checks clean
 
 help:
 	@echo "make test        CI: model, bench and mutants, OCC and reset simulations, flow through global placement, early sign-off"
@@ -33,6 +33,10 @@ OCC_NETLIST ?= $(FLOW_BUILD)/6_final.v
 occ-netlist-sim:
 	scripts/sim_occ_netlist.sh $(OCC_NETLIST)
 
+# OCC cells and the clock cells behind them with the final database's delays
+occ-timed-sim:
+	scripts/sim_occ_timed.sh $(FLOW_BUILD)
+
 reset-sim:
 	scripts/sim_reset_x.sh
 
@@ -50,7 +54,7 @@ early: $(FLOW_BUILD)/5_1_spares.odb
 test ci: model-test bench occ-sim reset-sim flow-ci early
 
 # sign-off of the whole design from a clean build
-own-checks: occ-sim occ-netlist-sim reset-sim flow-check-floorplan flow-check-spares clock-report reset-clear chain-sim views-check port-slack
+own-checks: occ-sim occ-netlist-sim occ-timed-sim reset-sim flow-check-floorplan flow-check-spares clock-report reset-clear chain-sim views-check port-slack
 
 # worst slack of each port group per mode and corner, on the final database
 port-slack:

@@ -119,6 +119,41 @@ Findings of the second review
      - Every reset is asserted as well as released through its synchroniser, so macro pins change only after a clock edge. The clear arcs from each synchroniser to every macro's enable and address pins are timed for setup at the next edge and hold at the launching edge. Gains survive a core reset.
      - bench ``+test=gains`` (a band after a core reset uses the gains loaded before it); ``make reset-clear`` (see below), which passes in the run of record signoff_rebuild_4
 
+Findings of the release 1.0 review
+----------------------------------
+
+Release 1.0 (commit b28ed0b, run of record signoff_rebuild_4) was reviewed against the requirements before release 1.1, which adds spare cells and closes these findings. Each fix is recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The packer clocks its stream flops 2.7 - 2.262 = 0.438 ns after the block's mean clk_core arrival at the slow corner, while ``crv_*`` were signed off with a 0.0 ns minimum output delay against that mean. Stream hold at the fast corner was +0.181 ns against a difference of about 0.165 ns, and ``reg_ack`` hold at the slow corner would have been -0.094 ns against a 2.7 ns sequencer tree.
+     - serious
+     - The SDC adds the outside trees' lag (2.70, 1.73 and 1.13 ns at the slow, typical and fast corners) to the input maximum and takes it from the output minimum, per corner. The flow repairs the output hold that this shows.
+     - sign-off's output hold and setup items in every mode and corner; ``make port-slack`` (``runs/port_budgets.rst``)
+   * - V2
+     - Hold in shift at the fast corner was +0.039 ns (``u_accumulate.row_ack`` to ``u_input.u_sync_ack.stage1``), below the flow's 0.05 ns margin, because the ECO repaired func alone.
+     - moderate
+     - The ECO repairs hold in shift and in capture first, one session each, then func, each with setup guarded.
+     - sign-off's hold items in shift and capture (``runs/eco_test_modes.rst``)
+   * - V3
+     - The OCC simulation of the final netlist ran at zero delay, so it showed the pulse count but not the pulse width or a glitch at a mode change.
+     - moderate
+     - A second netlist simulation of the OCCs and the clock cells behind them with OpenSTA's SDF at the slow and fast corners, which measures each pulse's high and low time.
+     - ``make occ-timed-sim`` (``runs/occ_timed.rst``)
+   * - V4
+     - The views check compared setup arcs only, while the top relies on the models' hold side at the ports.
+     - moderate
+     - One input hold arc and one min clock-to-output arc per mode and corner are compared as well, within 2%.
+     - ``make views-check``
+
 Reset clear arcs at the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

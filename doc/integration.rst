@@ -82,12 +82,26 @@ clk_reg   clk_reg   2.113, 2.161, 2.276 (0.163)      0.782, 0.801, 0.840 (0.058)
 
 These are the flops' figures from the views' insertion report of signoff_rebuild_4, which lists each macro clock pin beside them (clk_core's macros at 2.173 to 2.337 ns, slow). In capture they differ from func by 0.004 ns at most, and clk_reg's domain then captures on scan_clk (2.110 to 2.273 ns). The project's own clock report on the same database, flops and macro pins together, gives clk_core 2.173 to 2.372 ns, so the 2.7 ns limit holds by 0.328 ns.
 
-The readout launches ``pix_*`` on a clk_rd tree built to 2.7 ns of insertion, and the packer's clk_core tree is built to the same 2.7 ns. The block's port budgets count from its mean clock arrival (see below). A readout that launches later than the block's mean clk_rd arrival loses the difference from the 3.8 ns input budget, which is why clk_rd is built close to 2.7 ns. On the stream, the packer's later clock takes the difference from the 4.2 ns budget of ``crv_ready`` and from the hold margin of ``crv_valid``, ``crv_data`` and ``crv_last``, and the top times those paths with the views at the fast corner.
+The readout launches ``pix_*`` on a clk_rd tree built to 2.7 ns of insertion at the slow corner, and the packer's clk_core tree is built to the same 2.7 ns. The block's budgets already allow for that (see below), so the top needs no hold or setup repair on these ports as long as its trees keep to the figures stated there.
 
 Port budgets
 ------------
 
-Each budget is a ``set_input_delay`` or ``set_output_delay`` against the mean arrival of its clock at the block's registers. The hand-off SDC writes this as ``-reference_pin`` on the register clock pin nearest the mean at all three corners. Values are max and min in ns. "Held" means ``set_case_analysis 0``, which leaves the port untimed in that mode.
+Each budget is a ``set_input_delay`` or ``set_output_delay`` against the mean arrival of its clock at the block's registers. The hand-off SDC writes this as ``-reference_pin`` on the register clock pin nearest the mean at all three corners.
+
+The outside trees arrive later than that reference, so the SDC adds their lag where it tightens a budget. The block assumes these latest insertions of the outside trees, from the clock port of the top to the outside register, with 5% OCV:
+
+=========  ==========================================================  ==========
+corner     readout (clk_rd), packer (clk_core), sequencer (clk_reg)    assumption
+=========  ==========================================================  ==========
+slow       2.70 ns                                                     requirements
+typical    1.73 ns                                                     scaled as the block's clk_core tree
+fast       1.13 ns                                                     scaled as the block's clk_core tree
+=========  ==========================================================  ==========
+
+The register port has no figure in the requirements, and the block assumes the same tree for the sequencer's clk_reg. Each outside tree must also arrive no earlier than the block's mean arrival of the same clock (the views' insertion report gives it per corner), because the input minimum and the output maximum keep counting from that mean. The lag is the outside figure less the reference register's late clock edge at each corner: about 0.44 ns on clk_core, 0.30 ns on clk_rd and 0.55 ns on clk_reg at the slow corner, and 0.15 to 0.24 ns at the fast corner. Sign-off reads the SDC at one corner at a time and gets each corner's own lag. The hand-off SDC is written with all three corners loaded, so it carries the slow corner's lag, the largest, at every corner.
+
+Values are max and min in ns, where "+ lag" and "- lag" mark the budgets that the lag tightens. "Held" means ``set_case_analysis 0``, which leaves the port untimed in that mode.
 
 .. list-table::
    :header-rows: 1
@@ -98,23 +112,23 @@ Each budget is a ``set_input_delay`` or ``set_output_delay`` against the mean ar
      - capture
      - shift
    * - ``pix_valid``, ``pix_tag``, ``pix_data`` (in)
-     - clk_rd, 3.8 / 0.0
-     - clk_rd, 3.8 / 0.0
+     - clk_rd, 3.8 + lag / 0.0
+     - clk_rd, 3.8 + lag / 0.0
      - held
    * - ``crv_ready`` (in)
-     - clk_core, 4.2 / 0.0
-     - clk_core, 4.2 / 0.0
+     - clk_core, 4.2 + lag / 0.0
+     - clk_core, 4.2 + lag / 0.0
      - held
    * - ``crv_valid``, ``crv_data``, ``crv_last`` (out)
-     - clk_core, 4.2 / 0.0
-     - clk_core, 4.2 / 0.0
+     - clk_core, 4.2 / 0.0 - lag
+     - clk_core, 4.2 / 0.0 - lag
      - scan_clk, 16.0 / 0.0, false path
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (in)
-     - clk_reg, 8.0 / 0.0
+     - clk_reg, 8.0 + lag / 0.0
      - scan_clk, 8.0 / 0.0
      - held
    * - ``reg_ack``, ``reg_rdata`` (out)
-     - clk_reg, 8.0 / 0.0
+     - clk_reg, 8.0 / 0.0 - lag
      - scan_clk, 8.0 / 0.0
      - scan_clk, 16.0 / 0.0, false path
    * - ``test_si[7:0]`` (in)

@@ -208,7 +208,7 @@ The test protocol is:
 
 The clocks clk_core and clk_rd run throughout test, and ``test_mode`` changes only with ``test_se`` low. Rule 1 keeps a runt pulse out of the clk_core and clk_rd domains when the select swings back to scan_clk. The OCC's own flops on the raw clock are not scanned and are left out of the domain's skew and insertion figures.
 
-Every other flop is a scan flop. There are eight chains and none crosses a domain: six on clk_core, one on clk_rd and one on clk_reg, balanced within each domain. No chain ends on a synchroniser's first stage. Clock gates are ``sg13g2_slgcp_1`` behind ``pdaf_clock_gate``, with the test enable on ``test_se``. The accumulator pipeline is gated while no row is in progress, and the correlator lanes in groups of eight while no band is being correlated.
+Every other flop of the design is a scan flop, and the spare flops (see Spare cells) stay off the chains. There are eight chains and none crosses a domain: six on clk_core, one on clk_rd and one on clk_reg, balanced within each domain. No chain ends on a synchroniser's first stage. Clock gates are ``sg13g2_slgcp_1`` behind ``pdaf_clock_gate``, with the test enable on ``test_se``. The accumulator pipeline is gated while no row is in progress, and the correlator lanes in groups of eight while no band is being correlated.
 
 Memories
 --------
@@ -273,10 +273,56 @@ The readout launches pixel data on a clock whose insertion it builds to 2.7 ns. 
 
 clk_reg is built the same way, with delay at its root to about 2.4 ns on the clock-tree stage's placement estimate, which routed reads 2.0 to 2.1 ns (signoff_rebuild_2 in runs/). In test, scan_clk reaches clk_reg's registers and clk_core's flops and macros through both trees, and the gain table's inputs come from clk_reg registers, so a short clk_reg tree would cost hold there and put the clk_reg chain's scan-out far from the mean arrival. Each raw clock port drives a single buffer beside its pin; the OCC's registers on the raw clock hang on buffers below it, eight loads at most.
 
+Port budgets
+------------
+
+The readout's and the packer's clock trees are built to 2.7 ns of insertion, and the port budgets of the requirements assume that. This block's own trees arrive earlier (clk_core's registers at a mean of 2.26 ns and clk_rd's at 2.43 ns on their late edge, slow corner), and every budget in the SDC counts from a reference register near the block's mean arrival. An outside register clocked later than that reference therefore launches later into an input and captures later behind an output. For example, at the slow corner the packer captures ``crv_data`` about 0.44 ns after the block's reference edge, so an output that passes a 0.0 ns minimum output delay by less than that would miss hold in the packer.
+
+We take each outside tree's latest insertion at the three corners from the 2.7 ns of the requirements and assume that it scales between corners as this block's clk_core tree does, since it is built from the same clock buffers and metal. In signoff_rebuild_4 the clk_core registers' late-edge mean was 2.258, 1.443 and 0.942 ns at the slow, typical and fast corners (flow extraction), so the outside figures are:
+
+=========  ======================  =================================
+corner     outside tree (ns)       rule
+=========  ======================  =================================
+slow       2.70                    the requirements
+typical    1.73                    2.70 x 1.443 / 2.258, rounded up
+fast       1.13                    2.70 x 0.942 / 2.258, rounded up
+=========  ======================  =================================
+
+clk_rd and clk_reg scale by 0.631 to 0.639 (typical) and 0.410 to 0.414 (fast) on the same database, so the clk_core ratios are the largest and the figures suit all three trees. The register port has no stated outside figure, and we assume that the sequencer's clk_reg tree is built to the same 2.7 ns as the other two, since it is laid out by the same top. In capture the register port is driven by the tester on scan_clk, which has no outside tree, and keeps its budgets as they are.
+
+At each corner the SDC computes the lag of the outside tree behind the reference register's late clock edge and adds it where it tightens a budget: the input maximum of ``pix_*``, ``crv_ready`` and the register inputs grows by the lag, and the output minimum of ``crv_*``, ``reg_ack`` and ``reg_rdata`` becomes the negative lag. The input minimum and the output maximum stay as they are, which assumes that no outside tree arrives before the block's mean. The lag is never negative, and it is zero before the tree, when both sides are ideal. With several corners in one session (the flow's repair stages and the hand-off SDC) one value must serve them all, so the largest lag, the slow corner's, is used at every corner. That is pessimistic at the fast corner by about 0.25 ns, which the flow's hold repair pays in delay cells at the outputs.
+
 Power grid
 ----------
 
 Metal1 follow-pins, Metal5 straps over the macro rows and the logic, and TopMetal1 straps that are also the block's supply pins. TopMetal2 is left to the die grid. The static drop limit is 3% per rail, fed from the TopMetal1 pins.
+
+Spare cells
+-----------
+
+Spare cells allow a later functional fix to be made in the metal and via layers alone. A group holds the cells that the likely fixes of this block need:
+
+===================  =====  ======================================================================
+cell                 count  fix that it serves
+===================  =====  ======================================================================
+``sg13g2_inv_2``     2      an inverted polarity, or a second inversion to restore one
+``sg13g2_nand2_2``   2      an extra enable or a gated condition, and with the inverters any gate
+``sg13g2_nor2_2``    1      an enable that either of two conditions clears
+``sg13g2_and2_2``    1      an extra enable on an existing strobe
+``sg13g2_xor2_1``    1      a changed counter limit or compare bit, or a selectable polarity
+``sg13g2_mux2_2``    1      a select between two sources, or a hold of a value
+``sg13g2_a21oi_2``   1      an enable merged into a load or clear term of a counter
+``sg13g2_buf_4``     1      a repeater or a stronger driver for a rerouted net
+``sg13g2_sdfrbp_1``  1      an extra register stage, with the scan pins to join a chain
+===================  =====  ======================================================================
+
+The eleven cells have 24 inputs. Three ``sg13g2_tielo`` cells tie them low, eight pins each at most because of Liberty's fanout limit, and one ``sg13g2_tiehi`` holds the flop's reset inactive. A fix takes the tie cell's output for a constant it needs. Each group therefore has 15 cells, and every output is left open.
+
+The groups are placed after global placement by ``flow/spares.tcl``. Each logic cell is given to the unit of the nearest named register or cell across nets of up to 12 pins, and the units form six regions: the input and row buffer logic on the west, the compensator, the accumulator's north and south strips (split at the core's centre line), the correlator, and the curve output with the register port on the east. Each region first gets groups in proportion to its logic cells, out of 28. Groups are then added where a logic cell would lie more than 230 um (Manhattan) from the nearest group, which leaves 20 um of the 250 um reach for bins and legalisation. The accumulator strips and the east region span most of the die's width with few cells, so most additions fall there. Every site lies on a row that holds the whole group. The cells are named ``spare_gNN_REGION_*``, the gates and ties are dont_touch (so neither timing repair nor buffer removal changes them), and their tie nets are dont_touch too. The flop is left free, since a dont_touch flop stops the clock tree builder, and it has no timing path to repair.
+
+The spare flop is a scan flop but is left out of the chains, with its clock, data, scan data and scan enable tied low. It holds no state of the design and drives nothing, so every flop that the function uses is still on a chain and the design is still fully scanned. A fix that puts the spare flop to use joins it to the chain of its domain in the same metal change, through its scan pins.
+
+``make flow-check-spares`` counts the groups and cells per region, checks each group's make-up, ties, open outputs and dont_touch, and reports the logic cell farthest from a group, which must lie within 250 um.
 
 RTL freeze
 ----------
@@ -290,4 +336,4 @@ Two RTL changes came after the freeze, each with its report in ``runs/``. The ac
 Repair margins
 --------------
 
-The flow repairs against larger margins than sign-off judges, because each later stage moves the figures. Placement and the clock-tree stage repair setup to 0 ns on placement parasitics, which read about 0.6 ns pessimistic against routing. Hold is repaired with 0.1 ns of margin at the clock-tree stage (0.6 ns of setup guard), in shift mode and at global route (0.1 ns of setup guard), and each SRAM input pin that misses hold gets its own delay cell only where 1.0 ns of setup remains. Global route repairs slew and capacitance with margins of 30% and 40%, since its parasitics read long nets up to a third short. The ECO on the routed block then repairs on extracted parasitics at both corners, with the margins given in ``flow/settings/eco.tcl``, and touches no clock cell. The thread count is fixed at 4 up to detailed placement and 8 after it, so a rebuild repeats.
+The flow repairs against larger margins than sign-off judges, because each later stage moves the figures. Placement and the clock-tree stage repair setup to 0 ns on placement parasitics, which read about 0.6 ns pessimistic against routing. Hold is repaired with 0.1 ns of margin at the clock-tree stage (0.6 ns of setup guard), in shift mode and at global route (0.1 ns of setup guard), and each SRAM input pin that misses hold gets its own delay cell only where 1.0 ns of setup remains. Global route repairs slew and capacitance with margins of 30% and 40%, since its parasitics read long nets up to a third short. The ECO on the routed block then repairs on extracted parasitics at both corners, with the margins given in ``flow/settings/eco.tcl``, and touches no clock cell. It repairs hold in shift and in capture first, one session each because one session reads one mode's SDC, and then setup, hold and slew in func, with setup guarded in each session. The test-mode hold paths that func does not time are scan paths and the paths that func bounds as crossings by ``set_max_delay``, whose 8 ns bound leaves room for hold delay. The thread count is fixed at 4 up to detailed placement and 8 after it, so a rebuild repeats.

@@ -51,13 +51,16 @@ $(BACKEND_BUILD)/hash/route: $(BACKEND_BUILD)/9_global_route.odb
 $(BACKEND_BUILD)/10_route.odb: $(BACKEND_BUILD)/hash/route
 	$(call backend_stage,route,$(BACKEND_BUILD)/9_global_route.odb)
 
-# Extraction in a session of its own, then repair and reroute. The stage writes
-# no database when a net is left open, the router or the antenna check reports a
-# violation, or a cell on a clock net changed.
+# Extraction in a session of its own, then hold in shift and in capture and all
+# repairs in func, one session a mode (an SDC is read once), each rerouting its
+# own changes. A session writes no database when a net is left open, the router
+# or the antenna check reports a violation, or a cell on a clock net changed.
 $(BACKEND_BUILD)/hash/eco: $(BACKEND_BUILD)/10_route.odb
 $(BACKEND_BUILD)/11_eco.odb: $(BACKEND_BUILD)/hash/eco
 	$(call backend_stage,eco,$(BACKEND_BUILD)/10_route.odb,PDAF_ECO_STEP=extract,_extract)
-	$(call backend_stage,eco,$(BACKEND_BUILD)/10_route.odb)
+	$(call backend_stage,eco,$(BACKEND_BUILD)/10_route.odb,PDAF_MODE=shift PDAF_OUT_NAME=10_1_shift.odb,_shift)
+	$(call backend_stage,eco,$(BACKEND_BUILD)/10_1_shift.odb,PDAF_MODE=capture PDAF_OUT_NAME=10_2_capture.odb,_capture)
+	$(call backend_stage,eco,$(BACKEND_BUILD)/10_2_capture.odb)
 
 $(BACKEND_BUILD)/hash/finish: $(BACKEND_BUILD)/11_eco.odb
 $(BACKEND_BUILD)/6_final.odb: $(BACKEND_BUILD)/hash/finish

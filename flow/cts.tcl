@@ -584,6 +584,49 @@ foreach {domain variable default} {clk_rd PDAF_RD_INSERTION 2.45 clk_reg PDAF_RE
   }
 }
 
+# The delay cells fall slower than they rise, so a chain of them stretches the
+# high phase of the clock behind it. At the slow corner the row buffers' clock
+# pins, behind clk_rd's root chain and a pad of their own, were left 4.036 ns
+# low against 4.042 ns (OCC timed simulation). The largest delay cell of that
+# chain therefore runs on the inverted clock, between two inverters, which moves
+# its share to the low phase.
+set rd_delays {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match clk_rd_delay_* [$inst getName]] && [dict exists $pad_cells $master]} {
+    lappend rd_delays [list [dict get $pad_cells $master] $inst]
+  }
+}
+# insert_buffer takes no inverter, so the inverters are wired by hand.
+proc clock_inverter {name input output location} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_inv_2] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+
+if {[llength $rd_delays] > 0} {
+  set inst [lindex [lsort -real -decreasing -index 0 $rd_delays] 0 1]
+  set block [ord::get_db_block]
+  set location [$inst getLocation]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach side {0 1} {
+    set net [odb::dbNet_create $block clk_rd_invert_${side}_net]
+    $net setSigType [$input getSigType]
+    set pin [$inst findITerm [expr {$side == 0 ? "A" : "X"}]]
+    $pin disconnect
+    $pin connect $net
+    if {$side == 0} {
+      clock_inverter clk_rd_invert_0 $input $net $location
+    } else {
+      clock_inverter clk_rd_invert_1 $net $output $location
+    }
+  }
+  puts "clk_rd: [$inst getName] ([[$inst getMaster] getName]) runs on the inverted clock"
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement

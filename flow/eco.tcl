@@ -41,7 +41,11 @@ if {[stage_env PDAF_ECO_STEP repair] eq "extract"} {
 read_spef -corner slow ${spef_prefix}_slow.spef
 read_spef -corner fast ${spef_prefix}_fast.spef
 set ::clock_tree_built 1
-read_mode_sdc func
+# One mode a session, since an SDC can be read once: shift and capture repair
+# hold alone, ahead of the func session, and each session routes its own changes.
+set mode [stage_env PDAF_MODE func]
+set output_name [stage_env PDAF_OUT_NAME 11_eco.odb]
+read_mode_sdc $mode
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
@@ -49,7 +53,7 @@ file mkdir $output_dir/reports
 
 proc report_corners {label} {
   foreach corner {slow fast} {
-    puts [format "eco %s, %s: setup %.3f ns, hold %.3f ns" $label $corner \
+    puts [format "eco %s %s, %s: setup %.3f ns, hold %.3f ns" $::mode $label $corner \
       [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
   }
 }
@@ -57,31 +61,7 @@ report_corners before
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
-# Clock network: nets from the clock ports through buffers, delay cells, muxes and gates
-set clock_nets [dict create]
-set clock_cells [dict create]
-set queue {}
-foreach port {clk_core clk_rd clk_reg scan_clk} {
-  lappend queue [[$block findBTerm $port] getNet]
-}
-while {[llength $queue] > 0} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  if {[dict exists $clock_nets [$net getName]]} {
-    continue
-  }
-  dict set clock_nets [$net getName] $net
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [clock_through_pin $iterm]} {
-      set inst [$iterm getInst]
-      dict set clock_cells [$inst getName] $inst
-      set next [[output_iterm $inst] getNet]
-      if {$next ne "NULL"} {
-        lappend queue $next
-      }
-    }
-  }
-}
+lassign [clock_network] clock_nets clock_cells
 
 # Every cell on a clock net, sinks included, as it was
 set clock_places [dict create]
@@ -140,12 +120,13 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Repairs, in func. Shift mode gets no pass of its own here: its one miss on the
-# run of record is the same SRAM input as in func, flops and clock cells can't
-# change, and hold buffers only slow paths. The scan paths that only shift times
-# are judged by sign-off's shift-mode hold check on the result.
+# Repairs. In shift and capture only hold is repaired, with setup guarded in that
+# mode. Their hold paths that func does not time are scan paths and paths that
+# func bounds as crossings by set_max_delay, whose setup the func session sees.
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+if {$mode eq "func"} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+}
 
 # repair_design estimates the nets that it visits again, so on a long routed net it
 # can leave a slew or capacitance miss that the extraction shows (0.648 ns at an
@@ -181,10 +162,12 @@ proc upsize_electrical_drivers {} {
     replace_cell [$inst getName] $cell
   }
 }
-upsize_electrical_drivers
 # Buffer removal crashed here (signal 11 in UnbufferMove), so it is left out.
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
-  -skip_pin_swap -skip_buffer_removal -verbose
+if {$mode eq "func"} {
+  upsize_electrical_drivers
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+    -skip_pin_swap -skip_buffer_removal -verbose
+}
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
   -skip_pin_swap -skip_buffer_removal -verbose
 report_corners repaired
@@ -234,6 +217,15 @@ foreach inst [$block getInsts] {
   }
   lappend changed_cells $inst
 }
+# Reconnecting a pin marks a net for the incremental global route.
+proc touch_net {net} {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 set reroute [dict create]
 foreach inst $changed_cells {
   foreach iterm [$inst getITerms] {
@@ -260,6 +252,7 @@ dict for {name net} $reroute {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  touch_net $net
 }
 global_route -end_incremental -congestion_report_file $output_dir/reports/eco_congestion.rpt
 
@@ -316,6 +309,28 @@ for {set round 1} {$round <= $eco_antenna_rounds && [check_antennas] > 0} {incr 
   global_connect
   route_eco "antenna round $round"
 }
+# A net that the router left open (clk_core_htree_n2_net, a clock trunk that it
+# rerouted around a violation in one trial) loses its wire and is routed again.
+for {set round 1} {$round <= $eco_route_rounds} {incr round} {
+  set opens [open_nets]
+  if {[llength $opens] == 0} {
+    break
+  }
+  remove_fillers
+  global_route -start_incremental
+  foreach open $opens {
+    set net [$block findNet [lindex $open 0]]
+    puts "eco open round $round: [$net getName] loses its wire"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    touch_net $net
+  }
+  global_route -end_incremental -congestion_report_file $output_dir/reports/eco_congestion.rpt
+  filler_placement $fill_cells
+  global_connect
+  route_eco "open round $round"
+}
 set antennas [check_antennas -report_file $output_dir/reports/eco_antenna.rpt]
 
 # Checks: router violations, antennas, open nets, and the clock network as it was
@@ -359,11 +374,15 @@ if {$clock_changes > 0} {
 }
 if {[llength $failures] > 0} {
   puts "eco: FAIL [join $failures {, }]"
-  write_db $output_dir/11_eco_failed.odb
+  write_db $output_dir/[file rootname $output_name]_failed.odb
   exit 1
 }
 puts "eco: 0 router violations, 0 antenna violations, no open net among [llength [$block getNets]], clock cells unchanged"
 
+if {$mode ne "func"} {
+  write_db $output_dir/$output_name
+  exit
+}
 write_db $output_dir/11_eco_unreported.odb
 
 # Timing on the rerouted block's own extraction
