@@ -31,14 +31,36 @@ foreach inst [$block getInsts] {
 }
 puts "netlist: $renamed instances renamed apart from their nets"
 
-# scan flops
+# scan flops, the spares apart
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A spare scan flop stays off the chains with its scan enable tied low. One
+# named as a spare but wired otherwise counts with the chain flops.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]] && [tied_low [$inst findITerm SCE]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
 puts "netlist: $scan_flops scan flops"
+puts "netlist: $spare_flops spare scan flops off the chains"
 
 write_verilog -remove_cells $physical $out/netlist.v
 
