@@ -195,13 +195,55 @@ foreach region [spare_region_names] {
 }
 
 # Groups where a cell would lie beyond reach, leaving room for the bin and for
-# legalisation
+# legalisation. The signal ports count as logic: the resize stage puts a buffer
+# beside each of them after this stage, so a port's corner of the core needs a
+# group too.
 set all_cells {}
 dict for {region coordinates} $places {
   lappend all_cells {*}$coordinates
 }
+set port_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  lappend all_cells [expr {([$box xMin] + [$box xMax]) / 2.0 / $units_per_um}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $units_per_um}]
+  incr port_count
+}
+puts "spares: $port_count signal ports counted with the logic for reach"
 set all_bins [bin_cells $all_cells]
+
+# The placeable point nearest (x, y): on a bin row whose rows hold the group,
+# with the group's centre moved inside the row's span.
+proc nearest_site {x y} {
+  set best ""
+  dict for {key spans} $::row_spans {
+    set site_y [expr {($key + 0.5) * $::spare_bin}]
+    foreach span $spans {
+      lassign $span low high
+      if {$high - $low < $::group_width} {
+        continue
+      }
+      set site_x [expr {min(max($x, $low + $::group_width / 2), $high - $::group_width / 2)}]
+      set distance [spare_distance $site_x $site_y $x $y]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $site_x $site_y]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "spares: no row holds a group"
+  }
+  return $best
+}
+
+# Each round serves the farthest bin by a group at the placeable point nearest
+# it. A bin that no placeable point reaches is dropped with a warning, and the
+# spares check then reports its cells, so the loop ends.
 set planning_reach [expr {$spare_reach - $spare_bin}]
+set added 0
 while 1 {
   set farthest ""
   foreach bin $all_bins {
@@ -221,20 +263,30 @@ while 1 {
   if {[lindex $farthest 0] <= $planning_reach} {
     break
   }
+  lassign [nearest_site {*}[lrange $farthest 1 2]] offset site_x site_y
+  if {$offset > $planning_reach} {
+    puts [format "spares: WARNING: no row within %.0f um of the bin at (%.0f, %.0f) um" \
+      $planning_reach {*}[lrange $farthest 1 2]]
+    set all_bins [lsearch -all -inline -not -exact $all_bins \
+      [lsearch -inline -glob $all_bins "[lindex $farthest 1] [lindex $farthest 2] *"]]
+    continue
+  }
   set region_here ""
   set nearest ""
-  dict for {region coordinates} $places {
-    foreach {x y} $coordinates {
-      set distance [spare_distance $x $y {*}[lrange $farthest 1 2]]
+  foreach region [spare_region_names] {
+    foreach {x y} [dict get $places $region] {
+      set distance [spare_distance $x $y $site_x $site_y]
       if {$nearest eq "" || $distance < $nearest} {
         set nearest $distance
         set region_here $region
       }
     }
   }
-  lappend sites [list $region_here {*}[nearest_placeable $all_bins {*}[lrange $farthest 1 2]]]
-  puts "spares: group added in $region_here for reach"
+  lappend sites [list $region_here $site_x $site_y]
+  incr added
+  puts [format "spares: group added in %s at (%.0f, %.0f) um for reach" $region_here $site_x $site_y]
 }
+puts "spares: $added groups added for reach"
 
 # The nearest row that can hold the group, and the group's left edge in it
 proc row_place {x y width} {

@@ -246,11 +246,35 @@ foreach clock $scan_chain_order {
     }
   }
 }
+# Scan flops, the spares apart: a spare scan flop stays off the chains with its
+# scan enable tied low. One named as a spare but wired otherwise must be on a
+# chain like any other.
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      return 1
+    }
+  }
+  return 0
+}
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]] && [tied_low [$inst findITerm SCE]]} {
+    incr spare_flops
+  } else {
     dict set scan_flops [$inst getName] 0
   }
+}
+if {$spare_flops > 0} {
+  lappend notes "$spare_flops spare scan flops off the chains, scan enable tied low"
 }
 
 # the scan inputs and output ports that a net reaches through buffers
