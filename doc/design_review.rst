@@ -68,7 +68,7 @@ Findings of the first review
    * - R11
      - At 16 lanes a band takes 2,211 cycles against one PD row every 2,014 cycles, so one-row bands fall behind.
      - minor
-     - At 16 lanes ``BAND_ROWS`` must be at least 2. We build 32 lanes.
+     - At 16 lanes ``BAND_ROWS`` must be at least 2. The design has 32 lanes.
      - none at 32 lanes; stated in the specification
 
 Raised and not changed
@@ -157,7 +157,7 @@ Release 1.0 (commit b28ed0b, run of record signoff_rebuild_4) was reviewed again
 Reset clear arcs at the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-RTL simulation cannot show a disturbed macro, so the fix for S6 is checked by timing. When a synchronised reset is asserted or released, the flops it clears change just after a clock edge, and the change travels through their clear arcs (RESET_B to Q) to the macro pins. The timer leaves these arcs out unless asked. ``make reset-clear`` (scripts/reset_clear_timing.tcl) turns them on and times every path from the second stage of ``u_rst_core``, ``u_rst_rd`` and ``u_rst_reg`` in func mode with 5% OCV. A macro is not disturbed if its enable pins (MEN, WEN, REN) and address pins hold through the hold window of the launching edge and settle before the setup window of the next edge. We judge hold at the fast corner and setup at the slow corner, on every port of every macro, including the read port B of the two row buffers. Each corner runs in an OpenROAD session of its own with its own SPEF, because with several corners loaded the fast view is given slow delays. The flops without a reset are judged as well, as the specification's reset rule asks.
+RTL simulation cannot show a disturbed macro, so the fix for S6 is checked by timing. When a synchronised reset is asserted or released, the flops it clears change just after a clock edge, and the change travels through their clear arcs (RESET_B to Q) to the macro pins. The timer leaves these arcs out unless asked. ``make reset-clear`` (scripts/reset_clear_timing.tcl) turns them on and times every path from the second stage of ``u_rst_core``, ``u_rst_rd`` and ``u_rst_reg`` in func mode with 5% OCV. A macro is not disturbed if its enable pins (MEN, WEN, REN) and address pins hold through the hold window of the launching edge and settle before the setup window of the next edge. Hold is judged at the fast corner and setup at the slow corner, on every port of every macro, including the read port B of the two row buffers. Each corner runs in an OpenROAD session of its own with its own SPEF, because with several corners loaded the fast view is given slow delays. The flops without a reset are judged as well, as the specification's reset rule asks.
 
 The write data is not judged. While the write enable is inactive at an edge the macro ignores its data, so the data's figure is given beside its write enable's, and the enable is judged. The check fails on a judged slack below zero (or below ``PDAF_RESET_MARGIN``), on a missing database, SPEF or session result, on a driver with loads but no parasitics, and on any line of a corner session that it cannot read.
 
@@ -188,9 +188,9 @@ The figures below are from the run of record signoff_rebuild_4 (``make reset-cle
      - +0.526
      - ``u_acc_l_a`` A_DIN[44] (its write enable +2.687), ``u_rowbuf_l`` A_DIN[26]
 
-On the database of the previous run of record, signoff_rebuild_2, the same check failed on one gain-table address pin: ``u_gain`` A_ADDR[6] at -0.235 ns, on a path from ``u_rst_core`` through the clear arc of ``u_accumulate.row_start`` and the compensator's address select. The macro's Liberty asks for address setup only while A_MEN and a read or write enable are high, and the cleared compensator drove A_MEN low by the next edge with 1.933 ns to spare, so that late address was probably harmless. We kept the address judged. On the placement of signoff_rebuild_4 every address meets it, the worst by 0.680 ns; we did not trace which of that build's placement changes moved the path. The previous version of the check judged only the write enables, on a nominal extraction, and reported the write data at -2.274 ns.
+On the database of the previous run of record, signoff_rebuild_2, the same check failed on one gain-table address pin: ``u_gain`` A_ADDR[6] at -0.235 ns, on a path from ``u_rst_core`` through the clear arc of ``u_accumulate.row_start`` and the compensator's address select. The macro's Liberty asks for address setup only while A_MEN and a read or write enable are high, and the cleared compensator drove A_MEN low by the next edge with 1.933 ns to spare, so that late address was probably harmless. The address stays judged. On the placement of signoff_rebuild_4 every address meets it, the worst by 0.680 ns; which of that build's placement changes moved the path was not traced. The previous version of the check judged only the write enables, on a nominal extraction, and reported the write data at -2.274 ns.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-Mutant 107 of the mutants check, ``u_accumulate.u_req_sync.stage2 is never reset`` (rtl/pdaf_sync.sv:14), survives in the runs of record signoff_rebuild_2 and signoff_rebuild_4 (30 of 30 and 19 of 20 caught), and no bench within the specification can catch it. Every ``pdaf_sync`` that has a reset takes its domain's reset, synchronised or (in the OCCs) straight from the port, and a reset port is held low for at least 320 ns while the clocks run. The first stage is held at 0, so the second stage takes that 0 at the first clock edge under reset, and the logic that reads it is held in reset over that edge as well. A synchronised domain reset, once seen, also lasts a whole cycle and is still low at the edge that ends it. The stage therefore reads 0 long before the release, with or without its own reset, and no port differs. Only a reset that begins and ends between two edges of a stopped clock could leave it at 1, which is possible only in ``test_mode``, where the reset synchroniser is bypassed and the OCC holds the domain clock, and the specification defines no reset behaviour there. We confirmed this with a copy of the RTL in which the second stage of every ``pdaf_sync`` has no reset. All eleven bench runs passed on it. Requests in flight at a reset are covered by ``+test=resets_rows``, which resets in each cycle of a row request.
+Mutant 107 of the mutants check, ``u_accumulate.u_req_sync.stage2 is never reset`` (rtl/pdaf_sync.sv:14), survives in the runs of record signoff_rebuild_2 and signoff_rebuild_4 (30 of 30 and 19 of 20 caught), and no bench within the specification can catch it. Every ``pdaf_sync`` that has a reset takes its domain's reset, synchronised or (in the OCCs) straight from the port, and a reset port is held low for at least 320 ns while the clocks run. The first stage is held at 0, so the second stage takes that 0 at the first clock edge under reset, and the logic that reads it is held in reset over that edge as well. A synchronised domain reset, once seen, also lasts a whole cycle and is still low at the edge that ends it. The stage therefore reads 0 long before the release, with or without its own reset, and no port differs. Only a reset that begins and ends between two edges of a stopped clock could leave it at 1, which is possible only in ``test_mode``, where the reset synchroniser is bypassed and the OCC holds the domain clock, and the specification defines no reset behaviour there. A copy of the RTL was simulated in which the second stage of every ``pdaf_sync`` has no reset. All eleven bench runs passed on it. Requests in flight at a reset are covered by ``+test=resets_rows``, which resets in each cycle of a row request.

@@ -228,7 +228,7 @@ view                               made by                                      
                                    and OpenROAD version
 =================================  ==============================================================================  ========================================
 
-The modes are func, shift and capture, and the corners slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The SRAM macros are timed with the PDK's Liberty at each corner, whose fast corner is at -55 C. We write one corner a session because with several corners loaded the fast model would get the slow clock-to-output. The SDC's driving cell is left out of the models, or the top's driver on a clock port would be counted twice.
+The modes are func, shift and capture, and the corners slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The SRAM macros are timed with the PDK's Liberty at each corner, whose fast corner is at -55 C. Each model is written in a session with one corner loaded, because with several corners loaded the fast model would get the slow clock-to-output. The SDC's driving cell is left out of the models, or the top's driver on a clock port would be counted twice.
 
 When the top uses the views, it has to supply a few things:
 

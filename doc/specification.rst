@@ -1,7 +1,7 @@
 Aisne-PDAF specification
 ========================
 
-Aisne-PDAF reduces the phase-detect (PD) rows of a stacked image sensor to per-window disparity curves. The column readout delivers four 12-bit samples per cycle on clk_rd. We drop image rows, subtract the black level, bin sample pairs and keep one row of bins per phase in a two-port row buffer. On clk_core each bin is scaled by its gain, summed over the PD rows of a band, and the band's left bins are correlated against its right bins over 32 shifts in eight windows of 128 bins. The curves and their minima leave on a valid/ready stream to the embedded-data packer. Registers on clk_reg configure the engine and hold the gain table's write path and status counters.
+Aisne-PDAF reduces the phase-detect (PD) rows of a stacked image sensor to per-window disparity curves. The column readout delivers four 12-bit samples per cycle on clk_rd. The block drops image rows, subtract the black level, bin sample pairs and keep one row of bins per phase in a two-port row buffer. On clk_core each bin is scaled by its gain, summed over the PD rows of a band, and the band's left bins are correlated against its right bins over 32 shifts in eight windows of 128 bins. The curves and their minima leave on a valid/ready stream to the embedded-data packer. Registers on clk_reg configure the engine and hold the gain table's write path and status counters.
 
 The block is one flat level, ``pdaf_top``, in IHP SG13G2 at 118 MHz, with about 31,000 cells and eight SRAM macros. Ports and registers are specified in :doc:`interface`. The Python reference model in ``model/pdaf_model.py`` computes everything on this page that has a number in it.
 
@@ -142,7 +142,7 @@ band_latency_cycles     2,800        the last beat of a band's last row at the p
 
 All three are counted in clk_core cycles. A row takes 1,024 cycles at two cycles a word plus the pipeline fill. A band takes 31 cycles of delay-line fill, 1,024 cycles of bins and a 34-cycle drain, about 1,090. The latency adds the row request's crossing (about 5 cycles), the last row (about 1,030), the band (about 1,090) and 273 stream transfers, about 2,400 cycles. The row and band cycle counts of the last row and band are readable in ``ROW_CYCLES`` and ``BAND_CYCLES``.
 
-At the densest PD spacing (one PD row in every two readout rows) a PD row arrives every 2,048 clk_rd cycles or more, which is about 2,000 clk_core cycles. With ``BAND_ROWS`` at 1 a band must then be correlated and streamed within that time, and 1,090 plus 273 cycles is. With 16 lanes each window runs twice, a band then takes about 2,210 cycles, and ``BAND_ROWS`` must be at least 2. We keep 32 lanes.
+At the densest PD spacing (one PD row in every two readout rows) a PD row arrives every 2,048 clk_rd cycles or more, which is about 2,000 clk_core cycles. With ``BAND_ROWS`` at 1 a band must then be correlated and streamed within that time, and 1,090 plus 273 cycles is. With 16 lanes each window runs twice, a band then takes about 2,210 cycles, and ``BAND_ROWS`` must be at least 2. The design keeps 32 lanes.
 
 Clocks, modes and resets
 ------------------------
@@ -244,7 +244,7 @@ The macros' clock-to-output is 6.3 to 6.9 ns at the slow corner (6.56 to 6.86 ns
 Size
 ----
 
-At 32 lanes each lane holds about 110 flops (a 24-bit delay-line tap, a 25-bit difference, a 31-bit sum and a 31-bit snapshot), so the correlator has about 3,500 of roughly 5,500 flops. The estimate is 31,000 cells and 0.70 mm2 of cells as placed, with scan. ``LANES`` may be 16 or 32 (the divisors of the 32 shifts within the accepted range of 16 to 48). 16 lanes misses the 1,300-cycle band target, so we keep 32 unless the first synthesis shows that the cells do not fit, and then we correct the planned size instead.
+At 32 lanes each lane holds about 110 flops (a 24-bit delay-line tap, a 25-bit difference, a 31-bit sum and a 31-bit snapshot), so the correlator has about 3,500 of roughly 5,500 flops. The estimate is 31,000 cells and 0.70 mm2 of cells as placed, with scan. ``LANES`` may be 16 or 32 (the divisors of the 32 shifts within the accepted range of 16 to 48). 16 lanes misses the 1,300-cycle band target, so the design keeps 32 unless the first synthesis shows that the cells do not fit, and then the planned size is corrected instead.
 
 Floorplan
 ---------
@@ -278,7 +278,7 @@ Port budgets
 
 The readout's and the packer's clock trees are built to 2.7 ns of insertion, and the port budgets of the requirements assume that. This block's own trees arrive earlier (clk_core's registers at a mean of 2.26 ns and clk_rd's at 2.43 ns on their late edge, slow corner), and every budget in the SDC counts from a reference register near the block's mean arrival. An outside register clocked later than that reference therefore launches later into an input and captures later behind an output. For example, at the slow corner the packer captures ``crv_data`` about 0.44 ns after the block's reference edge, so an output that passes a 0.0 ns minimum output delay by less than that would miss hold in the packer.
 
-We take each outside tree's latest insertion at the three corners from the 2.7 ns of the requirements and assume that it scales between corners as this block's clk_core tree does, since it is built from the same clock buffers and metal. In signoff_rebuild_4 the clk_core registers' late-edge mean was 2.258, 1.443 and 0.942 ns at the slow, typical and fast corners (flow extraction), so the outside figures are:
+The block takes each outside tree's latest insertion at the three corners from the 2.7 ns of the requirements and assumes that it scales between corners as this block's clk_core tree does, since it is built from the same clock buffers and metal. In signoff_rebuild_4 the clk_core registers' late-edge mean was 2.258, 1.443 and 0.942 ns at the slow, typical and fast corners (flow extraction), so the outside figures are:
 
 =========  ======================  =================================
 corner     outside tree (ns)       rule
@@ -288,7 +288,7 @@ typical    1.73                    2.70 x 1.443 / 2.258, rounded up
 fast       1.13                    2.70 x 0.942 / 2.258, rounded up
 =========  ======================  =================================
 
-clk_rd and clk_reg scale by 0.631 to 0.639 (typical) and 0.410 to 0.414 (fast) on the same database, so the clk_core ratios are the largest and the figures suit all three trees. The register port has no stated outside figure, and we assume that the sequencer's clk_reg tree is built to the same 2.7 ns as the other two, since it is laid out by the same top. In capture the register port is driven by the tester on scan_clk, which has no outside tree, and keeps its budgets as they are.
+clk_rd and clk_reg scale by 0.631 to 0.639 (typical) and 0.410 to 0.414 (fast) on the same database, so the clk_core ratios are the largest and the figures suit all three trees. The register port has no stated outside figure, and the block assumes that the sequencer's clk_reg tree is built to the same 2.7 ns as the other two, since it is laid out by the same top. In capture the register port is driven by the tester on scan_clk, which has no outside tree, and keeps its budgets as they are.
 
 At each corner the SDC computes the lag of the outside tree behind the reference register's late clock edge and adds it where it tightens a budget: the input maximum of ``pix_*``, ``crv_ready`` and the register inputs grows by the lag, and the output minimum of ``crv_*``, ``reg_ack`` and ``reg_rdata`` becomes the negative lag. The input minimum and the output maximum stay as they are, which assumes that no outside tree arrives before the block's mean. The lag is never negative, and it is zero before the tree, when both sides are ideal. With several corners in one session (the flow's repair stages and the hand-off SDC) one value must serve them all, so the largest lag, the slow corner's, is used at every corner. That is pessimistic at the fast corner by about 0.25 ns, which the flow's hold repair pays in delay cells at the outputs.
 
@@ -318,7 +318,7 @@ cell                 count  fix that it serves
 
 The eleven cells have 24 inputs. Three ``sg13g2_tielo`` cells tie them low, eight pins each at most because of Liberty's fanout limit, and one ``sg13g2_tiehi`` holds the flop's reset inactive. A fix takes the tie cell's output for a constant it needs. Each group therefore has 15 cells, and every output is left open.
 
-The groups are placed after global placement by ``flow/spares.tcl``. Each logic cell is given to the unit of the nearest named register or cell across nets of up to 12 pins, and the units form six regions: the input and row buffer logic on the west, the compensator, the accumulator's north and south strips (split at the core's centre line), the correlator, and the curve output with the register port on the east. Each region first gets groups in proportion to its logic cells, out of 28. Groups are then added where a logic cell would lie more than 230 um (Manhattan) from the nearest group, which leaves 20 um of the 250 um reach for bins and legalisation. The accumulator strips and the east region span most of the die's width with few cells, so most additions fall there. Every site lies on a row that holds the whole group. The cells are named ``spare_gNN_REGION_*``, the gates and ties are dont_touch (so neither timing repair nor buffer removal changes them), and their tie nets are dont_touch too. The flop is left free, since a dont_touch flop stops the clock tree builder, and it has no timing path to repair.
+The groups are placed after global placement by ``flow/spares.tcl``. Each logic cell is given to the unit of the nearest named register or cell across nets of up to 12 pins, and the units form six regions: the input and row buffer logic on the west, the compensator, the accumulator's north and south strips (split at the core's centre line), the correlator, and the curve output with the register port on the east. Each region first gets groups in proportion to its logic cells, out of 28. Groups are then added where a logic cell or a signal port would lie more than 230 um (Manhattan) from the nearest group, which leaves 20 um of the 250 um reach for bins and legalisation. The ports count with the logic because the resize stage, which comes after the spares, puts a buffer beside each of them. Each added group goes to the placeable point nearest the farthest bin, and a bin that no row can reach is dropped with a warning for the check to report, so the loop ends. The accumulator strips, the east region and the die's edges span long distances with few cells, so most additions fall there, and the narrow channels between macros, whose rows are too short for a whole group, draw several groups to their mouths. Every site lies on a row that holds the whole group. The cells are named ``spare_gNN_REGION_*``, the gates and ties are dont_touch (so neither timing repair nor buffer removal changes them), and their tie nets are dont_touch too. The flop is left free, since a dont_touch flop stops the clock tree builder, and it has no timing path to repair.
 
 The spare flop is a scan flop but is left out of the chains, with its clock, data, scan data and scan enable tied low. It holds no state of the design and drives nothing, so every flop that the function uses is still on a chain and the design is still fully scanned. A fix that puts the spare flop to use joins it to the chain of its domain in the same metal change, through its scan pins.
 

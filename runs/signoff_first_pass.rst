@@ -1,7 +1,7 @@
 First full sign-off
 ===================
 
-We ran ``signoff run signoff/pdaf_top.toml`` once end to end on the first routed block: ``6_final.odb`` and ``6_final.gds`` written by ``make finish`` from ``10_route.odb`` (the detailed route of ``route_finish.rst``). The run took 48 minutes, most of it in DRC with the extra rules. Its verdict was ``SIGNOFF FAIL``.
+``signoff run signoff/pdaf_top.toml`` ran once end to end on the first routed block: ``6_final.odb`` and ``6_final.gds`` written by ``make finish`` from ``10_route.odb`` (the detailed route of ``route_finish.rst``). The run took 48 minutes, most of it in DRC with the extra rules. Its verdict was ``SIGNOFF FAIL``.
 
 Results
 -------
