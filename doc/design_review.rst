@@ -117,7 +117,7 @@ Findings of the second review
      - An asynchronous core reset changes the gain table's address and enable pins between clock edges during a read, which can disturb stored gains that nothing reloads.
      - serious
      - Every reset is asserted as well as released through its synchroniser, so macro pins change only after a clock edge. The clear arcs from each synchroniser to every macro's enable and address pins are timed for setup at the next edge and hold at the launching edge. Gains survive a core reset.
-     - bench ``+test=gains`` (a band after a core reset uses the gains loaded before it); ``make reset-clear`` (see below), which passes in the run of record signoff_rebuild_4
+     - bench ``+test=gains`` (a band after a core reset uses the gains loaded before it); ``make reset-clear`` (see below), which passes in the runs of record signoff_rebuild_4 and signoff_rebuild_6
 
 Findings of the release 1.0 review
 ----------------------------------
@@ -137,22 +137,22 @@ Release 1.0 (commit b28ed0b, run of record signoff_rebuild_4) was reviewed again
      - The packer clocks its stream flops 2.7 - 2.262 = 0.438 ns after the block's mean clk_core arrival at the slow corner, while ``crv_*`` were signed off with a 0.0 ns minimum output delay against that mean. Stream hold at the fast corner was +0.181 ns against a difference of about 0.165 ns, and ``reg_ack`` hold at the slow corner would have been -0.094 ns against a 2.7 ns sequencer tree.
      - serious
      - The SDC adds the outside trees' lag (2.70, 1.73 and 1.13 ns at the slow, typical and fast corners) to the input maximum and takes it from the output minimum, per corner. The flow repairs the output hold that this shows.
-     - sign-off's output hold and setup items in every mode and corner; ``make port-slack`` (``runs/port_budgets.rst``)
+     - sign-off's output hold and setup items in every mode and corner; ``make port-slack`` (``runs/port_budgets.rst``). In signoff_rebuild_6 every port group is positive at every corner: stream output hold +0.537 ns fast, ``reg_rdata`` +0.424 ns fast, ``crv_ready`` setup +0.308 ns slow
    * - V2
      - Hold in shift at the fast corner was +0.039 ns (``u_accumulate.row_ack`` to ``u_input.u_sync_ack.stage1``), below the flow's 0.05 ns margin, because the ECO repaired func alone.
      - moderate
      - The ECO repairs hold in shift and in capture first, one session each, then func, each with setup guarded.
-     - sign-off's hold items in shift and capture (``runs/eco_test_modes.rst``)
+     - sign-off's hold items in shift and capture (``runs/eco_test_modes.rst``). In signoff_rebuild_6 hold at the fast corner is +0.056 ns in shift and +0.071 ns in func and capture
    * - V3
      - The OCC simulation of the final netlist ran at zero delay, so it showed the pulse count but not the pulse width or a glitch at a mode change.
      - moderate
      - A second netlist simulation of the OCCs and the clock cells behind them with OpenSTA's SDF at the slow and fast corners, which measures each pulse's high and low time.
-     - ``make occ-timed-sim`` (``runs/occ_timed.rst``)
+     - ``make occ-timed-sim`` (``runs/occ_timed.rst``). It failed on release 1.0's database (clk_rd A_CLK low phase 4.036 ns against 4.0415 at the slow corner); the clock-tree stage now runs clk_rd's largest root delay cell on the inverted clock, and signoff_rebuild_6 passes at both corners, narrowest phase 4.105 ns
    * - V4
      - The views check compared setup arcs only, while the top relies on the models' hold side at the ports.
      - moderate
      - One input hold arc and one min clock-to-output arc per mode and corner are compared as well, within 2%.
-     - ``make views-check``
+     - ``make views-check`` (``runs/views_check_edges.rst``): 96 of 96 arcs within 0.15% in signoff_rebuild_6
 
 Reset clear arcs at the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,7 +161,7 @@ RTL simulation cannot show a disturbed macro, so the fix for S6 is checked by ti
 
 The write data is not judged. While the write enable is inactive at an edge the macro ignores its data, so the data's figure is given beside its write enable's, and the enable is judged. The check fails on a judged slack below zero (or below ``PDAF_RESET_MARGIN``), on a missing database, SPEF or session result, on a driver with loads but no parasitics, and on any line of a corner session that it cannot read.
 
-The figures below are from the run of record signoff_rebuild_4 (``make reset-clear`` on its 6_final.odb with 6_final_slow.spef and 6_final_fast.spef).
+The figures below are from the run of record of release 1.1, signoff_rebuild_6 (``make reset-clear`` on its 6_final.odb with 6_final_slow.spef and 6_final_fast.spef); runs/signoff_rebuild_4.rst has release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -172,25 +172,25 @@ The figures below are from the run of record signoff_rebuild_4 (``make reset-cle
      - hold at the launching edge, fast (ns)
      - worst pin (setup, hold)
    * - macro enables
-     - +0.298
-     - +0.730
+     - +0.190
+     - +0.736
      - ``u_acc_l_a`` A_REN, ``u_acc_l_b`` A_WEN
    * - macro addresses
-     - +0.680
-     - +0.604
-     - ``u_gain`` A_ADDR[7], ``u_acc_l_a`` A_ADDR[8]
+     - +0.794
+     - +0.692
+     - ``u_gain`` A_ADDR[5], ``u_rowbuf_l`` A_ADDR[2]
    * - flops without a reset
-     - +3.949
-     - +0.348
+     - +4.010
+     - +0.358
      - ``u_snap_rd.u_sync_req.stage1`` D, ``u_rst_core.stage1`` SCD
    * - write data (not judged)
-     - -1.929
-     - +0.526
-     - ``u_acc_l_a`` A_DIN[44] (its write enable +2.687), ``u_rowbuf_l`` A_DIN[26]
+     - -1.816
+     - +0.454
+     - ``u_acc_l_a`` A_DIN[23] (its write enable +2.332), ``u_rowbuf_l`` A_DIN[26]
 
 On the database of the previous run of record, signoff_rebuild_2, the same check failed on one gain-table address pin: ``u_gain`` A_ADDR[6] at -0.235 ns, on a path from ``u_rst_core`` through the clear arc of ``u_accumulate.row_start`` and the compensator's address select. The macro's Liberty asks for address setup only while A_MEN and a read or write enable are high, and the cleared compensator drove A_MEN low by the next edge with 1.933 ns to spare, so that late address was probably harmless. The address stays judged. On the placement of signoff_rebuild_4 every address meets it, the worst by 0.680 ns; which of that build's placement changes moved the path was not traced. The previous version of the check judged only the write enables, on a nominal extraction, and reported the write data at -2.274 ns.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-Mutant 107 of the mutants check, ``u_accumulate.u_req_sync.stage2 is never reset`` (rtl/pdaf_sync.sv:14), survives in the runs of record signoff_rebuild_2 and signoff_rebuild_4 (30 of 30 and 19 of 20 caught), and no bench within the specification can catch it. Every ``pdaf_sync`` that has a reset takes its domain's reset, synchronised or (in the OCCs) straight from the port, and a reset port is held low for at least 320 ns while the clocks run. The first stage is held at 0, so the second stage takes that 0 at the first clock edge under reset, and the logic that reads it is held in reset over that edge as well. A synchronised domain reset, once seen, also lasts a whole cycle and is still low at the edge that ends it. The stage therefore reads 0 long before the release, with or without its own reset, and no port differs. Only a reset that begins and ends between two edges of a stopped clock could leave it at 1, which is possible only in ``test_mode``, where the reset synchroniser is bypassed and the OCC holds the domain clock, and the specification defines no reset behaviour there. A copy of the RTL was simulated in which the second stage of every ``pdaf_sync`` has no reset. All eleven bench runs passed on it. Requests in flight at a reset are covered by ``+test=resets_rows``, which resets in each cycle of a row request.
+Mutant 107 of the mutants check, ``u_accumulate.u_req_sync.stage2 is never reset`` (rtl/pdaf_sync.sv:14), survives in the runs of record signoff_rebuild_2, signoff_rebuild_4 and signoff_rebuild_6 (30 of 30 and 19 of 20 caught), and no bench within the specification can catch it. Every ``pdaf_sync`` that has a reset takes its domain's reset, synchronised or (in the OCCs) straight from the port, and a reset port is held low for at least 320 ns while the clocks run. The first stage is held at 0, so the second stage takes that 0 at the first clock edge under reset, and the logic that reads it is held in reset over that edge as well. A synchronised domain reset, once seen, also lasts a whole cycle and is still low at the edge that ends it. The stage therefore reads 0 long before the release, with or without its own reset, and no port differs. Only a reset that begins and ends between two edges of a stopped clock could leave it at 1, which is possible only in ``test_mode``, where the reset synchroniser is bypassed and the OCC holds the domain clock, and the specification defines no reset behaviour there. A copy of the RTL was simulated in which the second stage of every ``pdaf_sync`` has no reset. All eleven bench runs passed on it. Requests in flight at a reset are covered by ``+test=resets_rows``, which resets in each cycle of a row request.

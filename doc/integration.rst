@@ -3,7 +3,7 @@ Integration
 
 ``pdaf_top`` is delivered as one flat hard block of 2,296 x 1,540 um in IHP SG13G2. It is routed on Metal1 to TopMetal1 and leaves TopMetal2 to the die grid. Its signal pins sit on three edges (Metal3 on the west and east, Metal2 on the south), and VDD and VSS come in on TopMetal1 straps that the die grid joins from above. The pixel input faces the column readout on the west, the curve stream and the register port face the embedded-data packer and the sensor sequencer on the east, and clk_core, scan_clk and the test ports come in from the south. Function, ports and registers are described in :doc:`specification` and :doc:`interface`.
 
-Figures come from the run of record ``signoff_rebuild_4`` (``make signoff`` from a clean checkout of commit b28ed0b, recorded in ``runs/signoff_rebuild_4.rst``) and from the views that its ``make views`` wrote. Pin positions, supply shapes and macro positions were read off the views of the previous run of record, ``signoff_rebuild_2``; the floorplan script fixes them, and the two builds share the floorplan.
+Figures come from the run of record of release 1.1, ``signoff_rebuild_6`` (``make signoff`` from a clean checkout of commit c6ee5c0, recorded in ``runs/signoff_rebuild_6.rst``), and from the views that its ``make views`` wrote. Pin positions, supply shapes and macro positions were read off the views of the previous run of record, ``signoff_rebuild_2``; the floorplan script fixes them, and the two builds share the floorplan.
 
 Placement
 ---------
@@ -75,12 +75,12 @@ Insertion is measured from the port to the flops and macro clock pins behind eac
 ========  ========  ===============================  ===============================  ===============================
 domain    clock     func, slow, 5% OCV               func, fast, 5% OCV               shift, slow (scan_clk)
 ========  ========  ===============================  ===============================  ===============================
-clk_core  clk_core  2.180, 2.262, 2.372 (0.192)      0.812, 0.853, 0.892 (0.080)      2.161, 2.244, 2.353 (0.192)
-clk_rd    clk_rd    2.402, 2.434, 2.463 (0.061)      0.897, 0.910, 0.920 (0.024)      2.391, 2.422, 2.451 (0.061)
-clk_reg   clk_reg   2.113, 2.161, 2.276 (0.163)      0.782, 0.801, 0.840 (0.058)      2.110, 2.158, 2.273 (0.163)
+clk_core  clk_core  2.162, 2.224, 2.322 (0.160)      0.804, 0.843, 0.878 (0.074)      2.138, 2.200, 2.298 (0.160)
+clk_rd    clk_rd    2.433, 2.469, 2.503 (0.070)      0.907, 0.923, 0.937 (0.030)      2.482, 2.518, 2.552 (0.070)
+clk_reg   clk_reg   2.186, 2.249, 2.385 (0.199)      0.806, 0.831, 0.880 (0.074)      2.115, 2.178, 2.314 (0.199)
 ========  ========  ===============================  ===============================  ===============================
 
-These are the flops' figures from the views' insertion report of signoff_rebuild_4, which lists each macro clock pin beside them (clk_core's macros at 2.173 to 2.337 ns, slow). In capture they differ from func by 0.004 ns at most, and clk_reg's domain then captures on scan_clk (2.110 to 2.273 ns). The project's own clock report on the same database, flops and macro pins together, gives clk_core 2.173 to 2.372 ns, so the 2.7 ns limit holds by 0.328 ns.
+These are the flops' figures from the views' insertion report of signoff_rebuild_6, which lists each macro clock pin beside them (clk_core's macros at 2.126 to 2.285 ns, slow). In capture they differ from func by 0.004 ns at most, and clk_reg's domain then captures on scan_clk (2.115 to 2.314 ns). The project's own clock report on the same database, run after the ECO with flops and macro pins together, gives clk_core 2.126 to 2.322 ns and clk_rd 2.390 to 2.503 ns, so the 2.7 ns limit holds by 0.197 ns.
 
 The readout launches ``pix_*`` on a clk_rd tree built to 2.7 ns of insertion at the slow corner, and the packer's clk_core tree is built to the same 2.7 ns. The block's budgets already allow for that (see below), so the top needs no hold or setup repair on these ports as long as its trees keep to the figures stated there.
 
@@ -99,7 +99,7 @@ typical    1.73 ns                                                     scaled as
 fast       1.13 ns                                                     scaled as the block's clk_core tree
 =========  ==========================================================  ==========
 
-The register port has no figure in the requirements, and the block assumes the same tree for the sequencer's clk_reg. Each outside tree must also arrive no earlier than the block's mean arrival of the same clock (the views' insertion report gives it per corner), because the input minimum and the output maximum keep counting from that mean. The lag is the outside figure less the reference register's late clock edge at each corner: about 0.44 ns on clk_core, 0.30 ns on clk_rd and 0.55 ns on clk_reg at the slow corner, and 0.15 to 0.24 ns at the fast corner. Sign-off reads the SDC at one corner at a time and gets each corner's own lag. The hand-off SDC is written with all three corners loaded, so it carries the slow corner's lag, the largest, at every corner.
+The register port has no figure in the requirements, and the block assumes the same tree for the sequencer's clk_reg. Each outside tree must also arrive no earlier than the block's mean arrival of the same clock (the views' insertion report gives it per corner), because the input minimum and the output maximum keep counting from that mean. The lag is the outside figure less the reference register's late clock edge at each corner. In the hand-off SDC of signoff_rebuild_6 it is 0.484 ns on clk_core, 0.267 ns on clk_rd and 0.452 ns on clk_reg (the slow corner's); at the fast corner, 1.13 ns less the views' fast means gives about 0.21 to 0.30 ns. Sign-off reads the SDC at one corner at a time and gets each corner's own lag. The hand-off SDC is written with all three corners loaded, so it carries the slow corner's lag, the largest, at every corner.
 
 Values are max and min in ns, where "+ lag" and "- lag" mark the budgets that the lag tightens. "Held" means ``set_case_analysis 0``, which leaves the port untimed in that mode.
 
@@ -155,13 +155,13 @@ Values are max and min in ns, where "+ lag" and "- lag" mark the budgets that th
 Inputs are assumed to be driven by ``sg13g2_buf_4`` and outputs to see 20 fF. A weaker driver or a larger load at the top changes the port timing, and the top then times those ports itself. Reference pins are chosen from the layout and change with each run:
 
 ==========  =============  ======================================================
-clock       modes          reference pin (views of signoff_rebuild_4)
+clock       modes          reference pin (views of signoff_rebuild_6)
 ==========  =============  ======================================================
-clk_rd      func, capture  ``u_input.tag_q[1]$_DFF_PN0_/CLK``
-clk_core    func, capture  ``u_correlate.g_lane[15].u_lane.tap[8]$_DFF_PN0_/CLK``
-clk_reg     func           ``u_regs.cfg_black_level[9]$_DFFE_PN0P_/CLK``
-scan_clk    capture        ``u_regs.cfg_black_level[9]$_DFFE_PN0P_/CLK``
-scan_clk    shift          ``u_correlate.g_lane[29].u_lane.difference[18]$_DFF_PN0_/CLK``
+clk_rd      func, capture  ``u_input.rb_wr_data_l[21]$_DFFE_PN0P_/CLK``
+clk_core    func, capture  ``u_correlate.g_lane[28].u_lane.tap[22]$_DFF_PN0_/CLK``
+clk_reg     func           ``u_rst_reg.stage2$_DFF_P_/CLK``
+scan_clk    capture        ``u_rst_reg.stage2$_DFF_P_/CLK``
+scan_clk    shift          ``u_correlate.g_lane[15].u_lane.snapshot[19]$_DFFE_PN0P_/CLK``
 ==========  =============  ======================================================
 
 Resets
@@ -194,7 +194,7 @@ Inside each OCC, ``test_mode`` and ``test_se`` are synchronised to the functiona
 
 ``test_mode`` and ``test_se`` are held constant in each mode of the SDC, so no path from them is timed. The quiet scan_clk of rules 2 and 3 gives ``test_se`` its time to settle at the scan flops and both OCCs.
 
-The eight chains stay within their domain and do not end on a synchroniser's first stage. Lengths are those that ``make chain-sim`` shifted through the final database of signoff_rebuild_4:
+The eight chains stay within their domain and do not end on a synchroniser's first stage. Lengths are those that ``make chain-sim`` shifted through the final database of signoff_rebuild_6. The 52 spare scan flops (``spare_g*_10``, see :doc:`specification`, Spare cells) are on no chain; their scan enable is tied low.
 
 =======  ========  =====  ==========
 chain    domain    flops  ports
@@ -234,29 +234,32 @@ When the top uses the views, it has to supply a few things:
 
 - The Liberty models carry no OCV, since ``write_timing_model`` sets the derates aside. The top applies its derates to the block as well.
 - The models hold the clock tree as clock-tree-path arcs. With ideal clocks the timer takes that path off the arcs, so the top times the block with propagated clocks. The min clock-tree arc comes from the OCC's flops on the raw clock.
-- The check compares one setup arc from an input and one clock-to-output arc in each mode and corner, within 2%. The models' hold arcs and early arcs are not compared.
+- The check compares, in each mode and corner, one setup arc and one or two hold arcs of inputs, and one max and one or two min clock-to-output arcs, within 2%. Other arcs are not compared. An output's model has one clock-to-output arc, from its longest path, so the min arc that the top reads can be a few ps later than the block's shortest path (up to 4.4 ps on ``reg_ack`` in signoff_rebuild_6).
 - Each SDC is self-contained and reads back to the same constraints as the project's SDC. Its reference pins name cells of this netlist.
 
 =============================================  ===================================================  =======================================
 check                                          result                                               run
 =============================================  ===================================================  =======================================
-files, GDS, LEF size and pins (192 of 192)     pass                                                 signoff_rebuild_4
-SDC read alone against the project's SDC       pass in all three modes                              signoff_rebuild_4
-Liberty against the block, 36 arcs             pass, worst 0.04%                                     signoff_rebuild_4
+files, GDS, LEF size and pins (192 of 192)     pass                                                 signoff_rebuild_6
+SDC read alone against the project's SDC       pass in all three modes                              signoff_rebuild_6
+Liberty against the block, 96 arcs             pass, worst 0.15%                                     signoff_rebuild_6
 =============================================  ===================================================  =======================================
 
 State of the block
 ------------------
 
-The views come from the run of record signoff_rebuild_4, which passed every check of the sign-off command and every own check of the project; ``signoff run --release`` on the same build passed too:
+The views come from the run of record of release 1.1, signoff_rebuild_6, which passed every check of the sign-off command, the lock check among them, and every own check of the project; ``signoff run --release`` on the same build passed too (runs/signoff_rebuild_6.rst):
 
 =========================================  ====================================================  ==================
 figure                                     value                                                 run
 =========================================  ====================================================  ==================
-setup slack, all modes, slow corner        +0.399 ns                                             signoff_rebuild_4
-hold slack, func and capture, fast         +0.070 ns                                             signoff_rebuild_4
-hold slack, shift, fast                    +0.039 ns                                             signoff_rebuild_4
-worst slew at an SRAM input                0.420 ns against 0.595 (``u_acc_r_a`` A_DIN[44])      signoff_rebuild_4
+setup slack, all modes, slow corner        +0.308 ns (``crv_ready``)                             signoff_rebuild_6
+hold slack, func and capture, fast         +0.071 ns                                             signoff_rebuild_6
+hold slack, shift, fast                    +0.056 ns                                             signoff_rebuild_6
+worst slew at an SRAM input                0.472 ns against 0.595 (``u_acc_l_a`` A_DIN[47])      signoff_rebuild_6
+spare cells                                780 in 52 groups (``spare_g*``)                       signoff_rebuild_6
 =========================================  ====================================================  ==================
 
-On the stream, ``crv_ready`` has 0.813 ns of setup slack at the slow corner and ``crv_valid``, ``crv_data`` and ``crv_last`` 0.181 ns of hold slack at the fast corner, both against the block's own mean clk_core arrival (per_strip_trial, the same routing before the ECO). A packer tree that arrives later than the block's clk_core mean by more than that at the fast corner needs hold repair at the top, on the output side.
+With the outside trees at the figures of Port budgets, every port group has positive setup and hold slack at every corner on sign-off's extraction: the stream outputs keep +0.537 ns of hold at the fast corner and +1.236 ns at the slow corner, ``reg_ack`` and ``reg_rdata`` +0.424 ns at the fast corner, ``pix_*`` +0.210 ns, and ``crv_ready`` +0.308 ns of setup at the slow corner (runs/port_budgets.rst). That margin is what the top's own skew between its trees and the block's reference may use; the top needs no repair on these ports while its trees keep to the stated figures and arrive no earlier than the block's mean.
+
+Spare cells for a metal-only change are named ``spare_gNN_REGION_*``: each group has two inverters, two NAND2, a NOR2, an AND2, an XOR2, a MUX2, an A21OI, a BUF_4, a scan flop and its tie cells, with inputs tied and outputs open (doc/specification.rst, Spare cells). A change that uses one removes its tie connection, wires it in the metal layers, and must rerun sign-off; a spare flop put to use joins its domain's scan chain in the same change.

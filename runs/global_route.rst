@@ -19,12 +19,12 @@ A diagnostic session (``build/flow-cts-grt``) with ten rounds and congestion all
 
 The stage then reached no overflow. Repair on global-route parasitics took the figures below (slow corner for setup, both corners for hold, cell area without macros):
 
-=========================  ========  ========  =========  ========
-point                      WNS (ns)  TNS (ns)  hold (ns)  overflow
-=========================  ========  ========  =========  ========
+==========================  ========  ========  =========  ========
+point                       WNS (ns)  TNS (ns)  hold (ns)  overflow
+==========================  ========  ========  =========  ========
 after the tree (placement)  +0.208    0.000     +0.092     not run
 global route                -0.695    -3.554    -0.442     0
 global route, repaired      -0.179    -0.346    -0.082     0
-=========================  ========  ========  =========  ========
+==========================  ========  ========  =========  ========
 
-The 13 setup endpoints left are accumulator macro data inputs (``u_acc_r_b.u_macro/A_DIN[38]`` at -0.204 before the last pass), and the two hold endpoints are accumulator data inputs at the fast corner (``u_acc_r_a.u_macro/A_DIN[39]`` -0.082, ``u_acc_l_b.u_macro/A_DIN[17]`` -0.010). The stage's first gate (-0.1 ns setup, -0.05 ns hold) stopped it. These were taken as nearly met, because setup at global route read 0.9 ns worse than after the tree and is expected to recover with extraction, and set the gate to -0.2 and -0.1 ns. Detailed routing was started from this database.
+The 13 setup endpoints left are accumulator macro data inputs (``u_acc_r_b.u_macro/A_DIN[38]`` at -0.204 before the last pass), and the two hold endpoints are accumulator data inputs at the fast corner (``u_acc_r_a.u_macro/A_DIN[39]`` -0.082, ``u_acc_l_b.u_macro/A_DIN[17]`` -0.010). The stage's first gate (-0.1 ns setup, -0.05 ns hold) stopped it. These were taken as nearly met, because setup at global route read 0.9 ns worse than after the tree and is expected to recover with extraction, and the gate was set to -0.2 and -0.1 ns. Detailed routing was started from this database.

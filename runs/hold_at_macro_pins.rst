@@ -25,7 +25,7 @@ What changed (flow/stage.tcl, cts.tcl, hold_shift.tcl, global_route.tcl)
 - The floorplan takes the outline of the RTL freeze, a 2,296 x 1,540 um die; the trial below ran on 2,296 x 1,537 um, before the height was set to give that die exactly.
 
 The trial (full flow from the floorplan, 4 threads to placement and 8 after, ``make global-route``)
--------------------------------------------------------------------------------------------------
+---------------------------------------------------------------------------------------------------
 
 Tool lines, clock-tree stage::
 
