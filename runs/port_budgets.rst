@@ -57,4 +57,31 @@ Capture gives the same figures on the stream and pixel ports within 6 ps, and la
 
 Every port group now has positive setup and hold slack at every corner with each outside tree at its stated figure. The stream outputs keep 0.537 ns of hold at the fast corner and 1.236 ns at the slow corner beyond the lag, which leaves the top's own skew between its trees a margin; ``reg_ack`` and ``reg_rdata`` keep 0.424 ns at the fast corner. The price is on setup: ``crv_ready`` to ``u_stream.crv_data[23]`` is now the block's worst setup path, +0.308 ns at the slow corner in func and capture (sign-off's slack check), against +0.399 ns on an internal path in release 1.0. Sign-off's own extraction gives the same port figures as its slack check (setup +0.30783 ns on ``crv_ready``, output hold +1.0925 ns on ``reg_rdata[7]`` at the slow corner).
 
+Before and after, every group and corner
+----------------------------------------
+
+``release_1_0_rebuild`` rebuilt release 1.0 (a fresh clone of b28ed0b, ``make signoff``, see ``table.rst``). ``scripts/port_slack.sh`` read its final database with the flow's extraction (``6_final_CORNER.spef``) once with release 1.0's SDC (A) and once with release 1.1's (B); C is the same script on ``signoff_rebuild_6``'s final database with its flow extraction (``make port-slack``, its own checks). Func mode, worst slack in ns:
+
+================  =======  ========  ========  ========  ========  ========  ========
+group             corner   setup A   setup B   setup C   hold A    hold B    hold C
+================  =======  ========  ========  ========  ========  ========  ========
+``pix_inputs``    slow     +2.804    +2.506    +2.550    +0.611    +0.611    +0.603
+                  typ      +3.370    +3.153    +3.173    +0.357    +0.357    +0.352
+                  fast     +3.687    +3.550    +3.565    +0.219    +0.219    +0.216
+``crv_ready``     slow     +0.816    +0.374    +0.321    +0.717    +0.717    +0.719
+                  typ      +2.038    +1.751    +1.720    +0.431    +0.431    +0.434
+                  fast     +2.746    +2.558    +2.539    +0.272    +0.272    +0.276
+``crv_outputs``   slow     +3.041    +3.041    +1.711    +0.518    +0.076    +1.244
+                  typ      +3.426    +3.426    +2.602    +0.302    +0.015    +0.750
+                  fast     +3.647    +3.647    +3.098    +0.182    -0.006    +0.490
+``reg_inputs``    slow     +9.385    +8.838    +8.936    +1.126    +1.126    +1.109
+                  typ      +10.161   +9.788    +9.856    +0.672    +0.672    +0.662
+                  fast     +10.590   +10.347   +10.390   +0.450    +0.450    +0.437
+``reg_outputs``   slow     +10.444   +10.444   +9.254    +0.462    -0.085    +1.103
+                  typ      +10.808   +10.808   +10.062   +0.280    -0.093    +0.616
+                  fast     +11.036   +11.036   +10.525   +0.164    -0.079    +0.360
+================  =======  ========  ========  ========  ========  ========  ========
+
+A to B is the cause: on release 1.0's layout, with the outside trees at their stated figures, the stream outputs would have missed hold by 6 ps at the fast corner and ``reg_ack`` by up to 93 ps at every corner, and ``crv_ready`` would have kept 0.374 ns of its 0.816 ns of setup at the slow corner. B to C is the fix: the flow repaired the output hold against the lag (the stream outputs gain 0.50 ns at the fast corner, ``reg_ack`` 0.44 ns), at a cost of 0.5 to 1.3 ns of output setup, which had 3 ns and more to spare, and the inputs keep their setup within 0.1 ns of B. Capture gives the same stream and pixel figures within 6 ps in both builds. On this extraction the before figures are lower than on sign-off's (the table above it: stream hold +0.037 ns against -0.006 ns here), by about the 40 to 65 ps that the two extractions differ by at the fast corner (on ``signoff_rebuild_6``'s database the largest difference was 64 ps).
+
 What the figures rest on: the outside trees' typical and fast figures are the requirements' 2.7 ns scaled by the block's own clk_core tree (doc/specification.rst, Port budgets), not stated by the readout or the packer; each outside tree is assumed to arrive no earlier than the block's mean arrival (the input minimum and the output maximum still count from that mean); and the sequencer's clk_reg tree is assumed to be built to 2.7 ns as well, which the requirements do not state.
