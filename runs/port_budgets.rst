@@ -13,23 +13,34 @@ The SDC (constraints/pdaf_top.sdc, ``outside_insertion``, ``pdaf_outside_lag``) 
 
 ``make port-slack`` (scripts/port_slack.sh, scripts/port_slack.tcl) reports the worst setup and hold slack of each port group in func and capture at each corner, one mode and corner a session with that corner's extraction.
 
-Before
-------
+Before and after, sign-off's extraction
+---------------------------------------
 
-Release 1.0's final database (``signoff_rebuild_4``) with sign-off's extraction, read by ``scripts/port_slack.sh`` once with the release 1.0 SDC and once with the release 1.1 SDC (the report files were not kept; these lines were copied from them):
+``release_1_0_rebuild`` rebuilt release 1.0 from a fresh clone of b28ed0b (``make signoff``, see ``table.rst``). ``scripts/port_slack.sh`` read its final database with its sign-off's extraction (``build/signoff/parasitics``) once with release 1.0's SDC (A) and once with release 1.1's (B); C is the same script on ``signoff_rebuild_6``'s final database with that run's sign-off extraction. Func mode, worst slack of each group in ns:
 
-==========================  ======================  =====================
-port group, check, corner   release 1.0 SDC (ns)    release 1.1 SDC (ns)
-==========================  ======================  =====================
-``crv_*`` hold, fast        +0.186                  +0.037
-``crv_*`` hold, slow        not copied              +0.068
-``reg_ack`` hold, slow      +0.447                  -0.094
-``reg_ack`` hold, typical   not copied              -0.093
-``reg_ack`` hold, fast      not copied              -0.035
-``crv_ready`` setup, slow   +0.812                  +0.362
-==========================  ======================  =====================
+================  =======  ========  ========  ========  ========  ========  ========
+group             corner   setup A   setup B   setup C   hold A    hold B    hold C
+================  =======  ========  ========  ========  ========  ========  ========
+``pix_inputs``    slow     +2.804    +2.505    +2.549    +0.614    +0.614    +0.606
+                  typ      +3.370    +3.153    +3.173    +0.357    +0.357    +0.352
+                  fast     +3.678    +3.563    +3.574    +0.212    +0.212    +0.210
+``crv_ready``     slow     +0.812    +0.362    +0.308    +0.719    +0.719    +0.720
+                  typ      +2.038    +1.751    +1.720    +0.431    +0.431    +0.434
+                  fast     +2.727    +2.578    +2.559    +0.267    +0.267    +0.271
+``crv_outputs``   slow     +3.039    +3.039    +1.708    +0.518    +0.068    +1.236
+                  typ      +3.426    +3.426    +2.602    +0.302    +0.015    +0.750
+                  fast     +3.637    +3.637    +3.084    +0.186    +0.037    +0.537
+``reg_inputs``    slow     +9.368    +8.827    +8.919    +1.143    +1.143    +1.123
+                  typ      +10.161   +9.788    +9.856    +0.672    +0.672    +0.662
+                  fast     +10.588   +10.382   +10.433   +0.436    +0.436    +0.416
+``reg_outputs``   slow     +10.458   +10.458   +9.267    +0.447    -0.094    +1.093
+                  typ      +10.808   +10.808   +10.062   +0.280    -0.093    +0.616
+                  fast     +11.020   +11.020   +10.500   +0.171    -0.035    +0.424
+================  =======  ========  ========  ========  ========  ========  ========
 
-So on the 1.0 layout the stream outputs would have kept 37 ps of hold at the fast corner against a packer tree at the stated figure, with nothing for the top tree's own skew, and ``reg_ack`` would have missed hold at every corner against a sequencer tree at 2.7 ns.
+Every figure of A and B that ``release_1_1_trial`` had read on ``signoff_rebuild_4``'s own database (stream hold +0.186 and +0.037 ns at the fast corner, ``reg_ack`` hold +0.447 and -0.094 ns at the slow corner, ``crv_ready`` setup +0.812 and +0.362 ns) is the same here to the last digit, so the rebuild repeats release 1.0.
+
+A to B is the cause: on release 1.0's layout, with the outside trees at their stated figures, the stream outputs would have kept 37 ps of hold at the fast corner, with nothing for the top tree's own skew, ``reg_ack`` would have missed hold at every corner (-0.094, -0.093 and -0.035 ns), and ``crv_ready`` would have kept 0.362 ns of its 0.812 ns of setup at the slow corner. The pixel inputs lose 0.30 ns of setup at the slow corner, the lag of clk_rd, and keep 2.5 ns.
 
 After
 -----
@@ -57,10 +68,10 @@ Capture gives the same figures on the stream and pixel ports within 6 ps, and la
 
 Every port group now has positive setup and hold slack at every corner with each outside tree at its stated figure. The stream outputs keep 0.537 ns of hold at the fast corner and 1.236 ns at the slow corner beyond the lag, which leaves the top's own skew between its trees a margin; ``reg_ack`` and ``reg_rdata`` keep 0.424 ns at the fast corner. The price is on setup: ``crv_ready`` to ``u_stream.crv_data[23]`` is now the block's worst setup path, +0.308 ns at the slow corner in func and capture (sign-off's slack check), against +0.399 ns on an internal path in release 1.0. Sign-off's own extraction gives the same port figures as its slack check (setup +0.30783 ns on ``crv_ready``, output hold +1.0925 ns on ``reg_rdata[7]`` at the slow corner).
 
-Before and after, every group and corner
-----------------------------------------
+Before and after, the flow's extraction
+---------------------------------------
 
-``release_1_0_rebuild`` rebuilt release 1.0 (a fresh clone of b28ed0b, ``make signoff``, see ``table.rst``). ``scripts/port_slack.sh`` read its final database with the flow's extraction (``6_final_CORNER.spef``) once with release 1.0's SDC (A) and once with release 1.1's (B); C is the same script on ``signoff_rebuild_6``'s final database with its flow extraction (``make port-slack``, its own checks). Func mode, worst slack in ns:
+The same databases with the flow's extraction (``6_final_CORNER.spef``): A and B as above; C is ``make port-slack`` in ``signoff_rebuild_6``'s own checks. Func mode, ns:
 
 ================  =======  ========  ========  ========  ========  ========  ========
 group             corner   setup A   setup B   setup C   hold A    hold B    hold C
@@ -82,6 +93,6 @@ group             corner   setup A   setup B   setup C   hold A    hold B    hol
                   fast     +11.036   +11.036   +10.525   +0.164    -0.079    +0.360
 ================  =======  ========  ========  ========  ========  ========  ========
 
-A to B is the cause: on release 1.0's layout, with the outside trees at their stated figures, the stream outputs would have missed hold by 6 ps at the fast corner and ``reg_ack`` by up to 93 ps at every corner, and ``crv_ready`` would have kept 0.374 ns of its 0.816 ns of setup at the slow corner. B to C is the fix: the flow repaired the output hold against the lag (the stream outputs gain 0.50 ns at the fast corner, ``reg_ack`` 0.44 ns), at a cost of 0.5 to 1.3 ns of output setup, which had 3 ns and more to spare, and the inputs keep their setup within 0.1 ns of B. Capture gives the same stream and pixel figures within 6 ps in both builds. On this extraction the before figures are lower than on sign-off's (the table above it: stream hold +0.037 ns against -0.006 ns here), by about the 40 to 65 ps that the two extractions differ by at the fast corner (on ``signoff_rebuild_6``'s database the largest difference was 64 ps).
+On this extraction release 1.0's stream outputs would have missed hold by 6 ps at the fast corner (B). B to C is the fix, on either extraction: the flow repaired the output hold against the lag (the stream outputs gain 0.50 ns at the fast corner, ``reg_ack`` about 0.45 ns), at a cost of 0.5 to 1.3 ns of output setup, which had 3 ns and more to spare, and the inputs keep their setup within 0.1 ns of B. Capture gives the same stream and pixel figures within 6 ps in both builds. The flow's extraction reads the fast-corner hold lower than sign-off's, by about the 40 to 65 ps that the two extractions differ by at the fast corner (on ``signoff_rebuild_6``'s database the largest difference was 64 ps).
 
 What the figures rest on: the outside trees' typical and fast figures are the requirements' 2.7 ns scaled by the block's own clk_core tree (doc/specification.rst, Port budgets), not stated by the readout or the packer; each outside tree is assumed to arrive no earlier than the block's mean arrival (the input minimum and the output maximum still count from that mean); and the sequencer's clk_reg tree is assumed to be built to 2.7 ns as well, which the requirements do not state.

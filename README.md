@@ -10,7 +10,7 @@ Routed layout of the run of record of release 1.1, `signoff_rebuild_6` (`make si
 
 Release 1.1 is commit **c6ee5c0**, signed off by the run of record **`signoff_rebuild_6`**: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of that commit, with the lock folder beside it and an empty `build/`, which built the design from RTL to GDS, wrote the hand-off views, ran every own check and the whole `signoff run`, and ended with **SIGNOFF PASS** (30 passed, the lock check among them; not applicable: frozen, rebuilt, levels, record) and every own check passing, in 102 minutes (runs/signoff_rebuild_6.rst). `signoff run signoff/pdaf_top.toml --release` on the same build then passed as well (**SIGNOFF PASS**, 31 passed, the lock and record checks among them, the record check 18 of 18 against the `runs/signoff.csv` that the run of record had written; not applicable: frozen, rebuilt, levels), with nothing in `signoff/pending`, and `make views` on that build found the views up to date. The run of record wrote `runs/signoff.csv`, which later runs are compared with. `signoff/pending` is empty.
 
-Later commits add only documentation, records under runs/, a test case and the picture script's highlight; `git diff --stat c6ee5c0 HEAD` lists no file that the build reads apart from `flow/image.tcl`, which only draws the picture, and `runs/signoff.csv`, which the run of record wrote.
+Later commits add only documentation, records under runs/, a test case and the picture script's highlight; `git diff --stat c6ee5c0 HEAD` lists no file that the build reads apart from `flow/image.tcl`, which only draws the picture, and `runs/signoff.csv`, which the run of record wrote and which is on main from 13df518 on. To rebuild release 1.1, check out 13df518 or a later commit with the same build inputs (c6ee5c0 itself carries release 1.0's `runs/signoff.csv`, so its record check would fail) and run `make signoff` with `build/` empty.
 
 ## Targets and results
 
@@ -60,10 +60,12 @@ The RTL is unchanged since release 1.0. Each change below has its record under r
 
 ## Release 1.0
 
-Release 1.0 is commit b28ed0b, signed off by `signoff_rebuild_4` (runs/signoff_rebuild_4.rst). It stays buildable: check it out and run `make signoff` with `build/` empty (its run of record took 63 minutes).
+Release 1.0 is commit b28ed0b, signed off by `signoff_rebuild_4` (runs/signoff_rebuild_4.rst). Its record file, `runs/signoff.csv` as `signoff_rebuild_4` wrote it, and its README were committed after it, up to ebc71fa, which changes no build input. To rebuild release 1.0, check out ebc71fa and run `make signoff` with `build/` empty:
 
-    git checkout b28ed0b
+    git checkout ebc71fa
     make signoff
+
+At b28ed0b itself the same build passes every check but the record check, which compares with the `runs/signoff.csv` of an earlier run: `release_1_0_rebuild` (a fresh clone of b28ed0b, `make signoff`, 87 minutes on the machine of `signoff_rebuild_6`) repeated every figure of `signoff_rebuild_4` to the last digit (setup 0.39881 ns, hold 0.038854 ns, power 20.516 mW, 39,639 cells) with every own check passing, and failed only `record` (setup 0.39881 ns against the -0.03398 ns of `signoff_rebuild_2`, and 22,606 excepted endpoints against 22,584). The same checkout then moved to ebc71fa and `make signoff` again: no stage was redone (same build inputs), and it ended **SIGNOFF PASS**, 31 passed, the lock and record checks among them (record 18 of 18), with every own check passing, in 36 minutes.
 
 ## What is closed and what is open
 
