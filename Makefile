@@ -5,19 +5,23 @@ SHELL := /bin/bash
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF_CONFIG := signoff/pdaf_top.toml
 SIGNOFF_OUT := build/signoff
+CHANGE_CONFIG := signoff/pdaf_top_saturate.toml
+CHANGE_OUT := build/signoff-saturate
 
 include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
+include flow/change.mk
 
-.PHONY: help test ci model-test bench occ-sim occ-netlist-sim occ-timed-sim reset-sim chain-sim early port-slack signoff signoff-run own-checks clean
+.PHONY: help test ci model-test bench change-bench change-own-checks change-signoff-run occ-sim occ-netlist-sim occ-timed-sim reset-sim chain-sim early port-slack signoff signoff-run own-checks clean
 
 help:
 	@echo "make test        CI: model, bench and mutants, OCC and reset simulations, flow through global placement, early sign-off"
 	@echo "make bench       signoff run --only lock,design,bench,coverage,mutants"
 	@echo "make flow-place  synthesis to detailed placement (build/flow)"
 	@echo "make finish      clock trees, routing, fill and GDS; make views for the hand-off views"
-	@echo "make signoff     everything from RTL to GDS, then signoff and the project's own checks"
+	@echo "make eco         release 1.2: the saturating counters on release 1.1's final database (build/saturate)"
+	@echo "make signoff     everything from RTL to GDS for releases 1.1 and 1.2, then signoff and the project's own checks on both"
 
 # function
 model-test:
@@ -50,8 +54,12 @@ chain-sim:
 early: $(FLOW_BUILD)/5_1_spares.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_1_spares.odb --out build/signoff-early
 
+# the bench, coverage and mutants of the change, on the patched copy
+change-bench: $(CHANGE_DIR)/design.json
+	signoff run $(CHANGE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-saturate-bench
+
 # the test command of CI
-test ci: model-test bench occ-sim reset-sim flow-ci early
+test ci: model-test bench change-bench occ-sim reset-sim flow-ci early
 
 # sign-off of the whole design from a clean build
 own-checks: occ-sim occ-netlist-sim occ-timed-sim reset-sim flow-check-floorplan flow-check-spares clock-report reset-clear chain-sim views-check port-slack
@@ -65,15 +73,35 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-# The own checks and the sign-off run both run; the target fails if either fails,
-# and build/own-checks.status keeps the own checks' exit status (each of them runs).
-signoff: model-test bench finish views
+change-signoff-run:
+	signoff run $(CHANGE_CONFIG) --out $(CHANGE_OUT) $(SIGNOFF_FLAGS)
+
+# The own checks on the change's database, each in the variant's folder; the
+# four-state reset simulation takes the patched input unit.
+change-own-checks:
+	@$(MAKE) -k --no-print-directory occ-netlist-sim occ-timed-sim flow-check-floorplan flow-check-spares \
+	  clock-report reset-clear chain-sim views-check port-slack \
+	  FLOW_BUILD=$(CHANGE_BUILD) BACKEND_BUILD=$(CHANGE_BUILD) CHAIN_DB=$(CHANGE_BUILD)/6_final.odb \
+	  CHECK_ODB=$(CHANGE_BUILD)/6_final.odb OCC_NETLIST_OUT=build/sim-own/occ-netlist-$(CHANGE_NAME) \
+	  OCC_TIMED_OUT=build/sim-own/occ-timed-$(CHANGE_NAME)
+	@RESET_X_OUT=build/sim-own/reset_x-$(CHANGE_NAME) scripts/sim_reset_x.sh $(CHANGE_SRC)/rtl/pdaf_input.sv
+	@scripts/change_timing.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final_ \
+	  $(CHANGE_BUILD)/6_final.odb $(CHANGE_BUILD)/6_final_ $(CHANGE_BUILD)/reports/change_timing.rst
+
+# Releases 1.1 and 1.2: every own check and both sign-off runs run; the target
+# fails if any of them fails. build/own-checks.status keeps the exit statuses.
+# The two sign-off runs go side by side with the own checks, each with its log.
+signoff: model-test bench finish views eco eco-views
 	@mkdir -p build; \
+	$(MAKE) --no-print-directory signoff-run > build/signoff-run.log 2>&1 & run_job=$$!; \
+	$(MAKE) --no-print-directory change-signoff-run > build/change-signoff-run.log 2>&1 & change_job=$$!; \
 	$(MAKE) -k --no-print-directory own-checks CHAIN_DB=$(FLOW_BUILD)/6_final.odb CHECK_ODB=$(FLOW_BUILD)/6_final.odb; own=$$?; \
-	echo "own checks exit $$own" > build/own-checks.status; \
-	$(MAKE) --no-print-directory signoff-run; run=$$?; \
-	echo "own checks exit $$own, signoff run exit $$run"; \
-	[ $$own -eq 0 ] && [ $$run -eq 0 ]
+	$(MAKE) -k --no-print-directory change-own-checks; change_own=$$?; \
+	echo "own checks exit $$own, change own checks exit $$change_own" > build/own-checks.status; \
+	wait $$run_job; run=$$?; wait $$change_job; change_run=$$?; \
+	cat build/signoff-run.log build/change-signoff-run.log; \
+	echo "own checks exit $$own, signoff run exit $$run; change own checks exit $$change_own, change signoff run exit $$change_run"; \
+	[ $$own -eq 0 ] && [ $$run -eq 0 ] && [ $$change_own -eq 0 ] && [ $$change_run -eq 0 ]
 
 clean:
 	rm -rf build/*

@@ -81,7 +81,7 @@ address  name            access  reset        contents
 
 The gain table is written a word at a time. Set ``GAIN_INDEX`` to the word ``w``, write ``GAIN_LO``, then write ``GAIN_HI``. The write of ``GAIN_HI`` sends the 48-bit word {GAIN_HI, GAIN_LO} to gain-table word ``w`` and is acknowledged once the core has written it. ``GAIN_INDEX`` then increments (from 511 to 0), so the 512 words can be loaded in order with one index write. A ``GAIN_HI`` write while ``CTRL.enable`` is 1 is acknowledged, writes nothing, leaves ``GAIN_INDEX`` unchanged and sets ``STATUS[2]``. The gain table is not readable, and its contents are undefined until written.
 
-The four core counters (0x010 to 0x013) are read through one snapshot: a read of any of them copies all four in the clk_core domain, and the read is acknowledged once the copy has crossed. The two input counters (0x014 and 0x015) share a snapshot in the clk_rd domain in the same way. Counters wrap at 65,535. They clear when their domain is reset. ``ROWS_DROPPED`` counts PD rows that started while the previous request was incomplete and PD rows skipped while the input waited for a frame start. Rows that arrive while the engine is disabled are not counted.
+The four core counters (0x010 to 0x013) are read through one snapshot: a read of any of them copies all four in the clk_core domain, and the read is acknowledged once the copy has crossed. The two input counters (0x014 and 0x015) share a snapshot in the clk_rd domain in the same way. The core counters wrap at 65,535. From release 1.2 on, the two input counters stop at 65,535 and hold there while further rows are dropped or discarded, so a snapshot of a stopped counter reads 65,535; in releases 1.0 and 1.1 they wrap as the core counters do. Every counter clears when its domain is reset, and the first row counted after a clk_rd reset reads 1. ``ROWS_DROPPED`` counts PD rows that started while the previous request was incomplete and PD rows skipped while the input waited for a frame start. Rows that arrive while the engine is disabled are not counted.
 
 Requests that meet
 ------------------

@@ -53,7 +53,7 @@ pix_tag  row
 11       PD row that starts a PD frame
 =======  ==========================================
 
-Only a PD row with exactly 1,024 beats is used. A shorter or longer one is discarded and counted in ``ROWS_DISCARDED``. The input stops writing the row buffer after the 1,024th beat, so a long row never wraps.
+Only a PD row with exactly 1,024 beats is used. A shorter or longer one is discarded and counted in ``ROWS_DISCARDED``. From release 1.2 on, ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` stop at 65,535 rather than wrap. A PD row comes at most once in two readout rows of 1,024 beats at 120 MHz, so about 58,600 PD rows a second can reach the input, and 1.1 s of sustained backpressure would take a wrapping ``ROWS_DROPPED`` past 65,535 to a count that reads as a few drops. Releases 1.0 and 1.1 wrap. The input stops writing the row buffer after the 1,024th beat, so a long row never wraps.
 
 The row buffer holds one row. After a row ends with 1,024 beats the input raises a row request to clk_core. The core takes it, reads the row at one word every two cycles and releases the row buffer once it has read the first 16 words. From then on reading stays ahead of writing, because both run at two cycles per word and clk_rd is only 1.7% faster than clk_core, which is 17 clk_rd cycles over a row against a lead of 32. A PD row whose first beat arrives while the previous request has not completed is dropped whole and counted in ``ROWS_DROPPED``, so a row that waits for the core is never overwritten.
 
@@ -316,13 +316,30 @@ cell                 count  fix that it serves
 ``sg13g2_sdfrbp_1``  1      an extra register stage, with the scan pins to join a chain
 ===================  =====  ======================================================================
 
-The eleven cells have 24 inputs. Three ``sg13g2_tielo`` cells tie them low, eight pins each at most because of Liberty's fanout limit, and one ``sg13g2_tiehi`` holds the flop's reset inactive. A fix takes the tie cell's output for a constant it needs. Each group therefore has 15 cells, and every output is left open.
+The eleven cells have 24 inputs. Three ``sg13g2_tielo`` cells tie them low, eight pins each at most because of Liberty's fanout limit, and one ``sg13g2_tiehi`` holds the flop's reset inactive. A fix takes the tie cell's output for a constant it needs. Each group therefore has 15 cells, and every output is left open until a change puts the cell to use.
 
 The groups are placed after global placement by ``flow/spares.tcl``. Each logic cell is given to the unit of the nearest named register or cell across nets of up to 12 pins, and the units form six regions: the input and row buffer logic on the west, the compensator, the accumulator's north and south strips (split at the core's centre line), the correlator, and the curve output with the register port on the east. Each region first gets groups in proportion to its logic cells, out of 28. Groups are then added where a logic cell or a signal port would lie more than 230 um (Manhattan) from the nearest group, which leaves 20 um of the 250 um reach for bins and legalisation. The ports count with the logic because the resize stage, which comes after the spares, puts a buffer beside each of them. Each added group goes to the placeable point nearest the farthest bin, and a bin that no row can reach is dropped with a warning for the check to report, so the loop ends. The accumulator strips, the east region and the die's edges span long distances with few cells, so most additions fall there, and the narrow channels between macros, whose rows are too short for a whole group, draw several groups to their mouths. Every site lies on a row that holds the whole group. The cells are named ``spare_gNN_REGION_*``, the gates and ties are dont_touch (so neither timing repair nor buffer removal changes them), and their tie nets are dont_touch too. The flop is left free, since a dont_touch flop stops the clock tree builder, and it has no timing path to repair.
 
 The spare flop is a scan flop but is left out of the chains, with its clock, data, scan data and scan enable tied low. It holds no state of the design and drives nothing, so every flop that the function uses is still on a chain and the design is still fully scanned. A fix that puts the spare flop to use joins it to the chain of its domain in the same metal change, through its scan pins.
 
-``make flow-check-spares`` counts the groups and cells per region, checks each group's make-up, ties, open outputs and dont_touch, and reports the logic cell farthest from a group, which must lie within 250 um.
+``make flow-check-spares`` counts the groups and cells per region, checks each group's make-up, ties, open outputs and dont_touch, and reports the logic cell farthest from a group, which must lie within 250 um. A spare whose output drives a net counts as used: each of its inputs must be on a driven net and its output must have a load, and the report gives the spares used and left in each region.
+
+Changes on the final database
+-----------------------------
+
+A functional change after release 1.1 is made on release 1.1's final database as ``make`` rebuilds it, which stays untouched. The RTL and testbench changes are patches in ``eco/``, and ``make eco`` applies them to a copy under ``build/saturate/src``, synthesises the patched RTL with release 1.1's own synthesis script and settings, and works in ``build/saturate``:
+
+1. ``scripts/eco_compare.py`` simulates the base's final netlist and the patched netlist side by side on the same random values of their common sources (ports, registers by name, macro and clock-gate outputs), with ``test_se`` low. Registers whose next state differs are the changed logic. The vectors where they differ are simulated again with each source of the changed cones flipped in turn, because random vectors seldom hold a wide condition, such as a counter at all ones, together with its near misses.
+2. For each group of changed registers that read each other (a counter's bits), it looks for a net of the base whose loads inside the group's cone can move to a new net. The new net's function is searched first among patches of one or two spare gates on existing nets, and then as the old net ANDed with the complement of a cube of existing nets. Existing nets are reused wherever they carry a term the change needs, such as the incrementer's prefix terms. Each patch is checked on fresh vectors against every endpoint of the design.
+3. ``flow/eco_change.tcl`` maps a group onto spare gates found by name (``spare_g*``) and by distance, each within 250 um of every pin it joins, rewires them in the database and reroutes only the nets whose pins changed. A group whose patch the free spares in reach can't hold is built from new cells on the sites of fill cells beside it, when ``CHANGE_NEW_CELLS`` allows it. Otherwise the stage fails and says how many gates the group needs against the spares in reach.
+4. Release 1.1's finish stage writes the variant's database, netlist, GDS and parasitics into ``build/saturate/flow``, and ``make eco-views`` writes its hand-off views.
+
+Sign-off of the change uses ``signoff/pdaf_top_saturate.toml``, whose ``[frozen]`` table starts from release 1.1's final database and keeps the base layers, placement, ports, pins, outline and clock tree.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 makes ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` stop at 65,535 (Row and band rules above). The comparison finds the 32 counter registers changed and nothing else. The dropped counter's incrementer already has a prefix term that leaves out the enable, so its patch is two gates, a NAND of that term and bit 15 and an AND with the old enable, on two spares of group 13 in the compensator's region, 215 um and 218 um from the farthest pin they join. The discarded counter's enable enters its carry chain at bit 4, so every prefix term above bit 3 carries the enable and can't be reused without a loop. Its saturation needs an AND of 13 existing nets (the prefix of bits 0 to 3 and bits 4 to 15), 14 two-input gates with the enable's complement for the loads behind an inverter, and no free spare gate lies within 250 um of all the pins it joins (groups 13 and 45 together hold 12 two-input gates). It is therefore made of seven new cells (three NAND3, a NAND4, an OR4, an AND2 and a NAND2) on the sites of seven ``sg13g2_fill_8`` cells beside the counter, with the rest of each site refilled. No start cell is moved, resized or removed, but the base layers change, so release 1.2 is not a metal-only change.
 
 RTL freeze
 ----------

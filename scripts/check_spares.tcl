@@ -1,4 +1,5 @@
-# Spare groups of a placed database: make-up, ties, spread by region and reach
+# Spare groups of a placed database: make-up, ties, used spares, spread by region
+# and reach
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/settings/spares.tcl
@@ -51,6 +52,15 @@ proc driver_master {net} {
   return ""
 }
 
+proc port_driven {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set spare_count 0
 set group_sites [dict create]
 dict for {group members} $groups {
@@ -58,8 +68,27 @@ dict for {group members} $groups {
   set found [dict create]
   set xs {}
   set ys {}
+
+  # A change uses a spare gate by putting its output on a net. It lifts the
+  # gate's dont_touch and may take every pin off a tie.
+  set gates 0
+  set used {}
+  foreach inst $members {
+    if {[regexp {^sg13g2_tie(lo|hi)$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr gates
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend used $inst
+        break
+      }
+    }
+  }
+
   foreach inst $members {
     set master [[$inst getMaster] getName]
+    set spare_used [expr {$inst in $used}]
     dict incr found $master
     set box [$inst getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $units_per_um}]
@@ -68,7 +97,7 @@ dict for {group members} $groups {
       fail "$group: [$inst getName] is not placed"
     }
     set tie [regexp {^sg13g2_tie(lo|hi)$} $master -> level]
-    if {![string match sg13g2_*df* $master] && ![$inst isDoNotTouch]} {
+    if {![string match sg13g2_*df* $master] && !$spare_used && ![$inst isDoNotTouch]} {
       fail "$group: [$inst getName] ($master) is not dont_touch"
     }
     foreach iterm [$inst getITerms] {
@@ -85,9 +114,37 @@ dict for {group members} $groups {
       }
       if {$tie && [$iterm isOutputSignal]} {
         if {$net eq "NULL"} {
-          fail "$group: [$inst getName] drives nothing"
+          if {[llength $used] == 0} {
+            fail "$group: [$inst getName] drives nothing"
+          }
         } elseif {[llength [$net getITerms]] - 1 > $spare_tie_fanout} {
           fail "$group: [$inst getName] drives [expr {[llength [$net getITerms]] - 1}] pins"
+        }
+        continue
+      }
+      if {$spare_used} {
+        if {[$iterm isInputSignal]} {
+          if {$net eq "NULL"} {
+            fail "$group: used [$inst getName]/$pin is not connected"
+          } elseif {[driver_master $net] eq "" && ![port_driven $net]} {
+            fail "$group: used [$inst getName]/$pin is on [$net getName], which has no driver"
+          }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+          set loads 0
+          foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+              incr loads
+            }
+          }
+          foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+              incr loads
+            }
+          }
+          if {$loads == 0} {
+            fail "$group: used [$inst getName]/$pin drives [$net getName], which has no load"
+          }
+          puts "$group: [$inst getName] ($master) used, $pin on [$net getName]"
         }
         continue
       }
@@ -96,8 +153,6 @@ dict for {group members} $groups {
         if {$net eq "NULL" || [driver_master $net] ne $want} {
           fail "$group: [$inst getName]/$pin is not tied by $want"
         }
-      } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        fail "$group: [$inst getName]/$pin drives [$net getName]"
       }
     }
   }
@@ -121,7 +176,7 @@ dict for {group members} $groups {
   if {$spread > 100.0} {
     fail [format "%s: cells lie up to %.0f um from the group's centre" $group $spread]
   }
-  dict set group_sites $group [list $region $x $y [llength $members]]
+  dict set group_sites $group [list $region $x $y [llength $members] [llength $used] [expr {$gates - [llength $used]}]]
   incr spare_count [llength $members]
 }
 
@@ -132,24 +187,35 @@ dict for {region coordinates} $places {
   incr logic_total [expr {[llength $coordinates] / 2}]
 }
 set region_total [expr {$logic_total - ([dict exists $places none] ? [llength [dict get $places none]] / 2 : 0)}]
-puts [format "%-18s %7s %6s %7s %7s %8s" region cells share groups spares expected]
+puts [format "%-18s %7s %6s %7s %7s %8s %5s %5s" region cells share groups spares expected used left]
+set due_total 0
+set used_total 0
+set left_total 0
 foreach region [spare_region_names] {
   set cells [expr {[dict exists $places $region] ? [llength [dict get $places $region]] / 2 : 0}]
   set region_groups 0
   set region_spares 0
+  set region_used 0
+  set region_left 0
   dict for {group site} $group_sites {
     if {[lindex $site 0] eq $region} {
       incr region_groups
       incr region_spares [lindex $site 3]
+      incr region_used [lindex $site 4]
+      incr region_left [lindex $site 5]
     }
   }
   set share [expr {double($cells) / $region_total}]
   set due [expr {max(1, round($spare_groups * $share))}]
-  puts [format "%-18s %7d %5.1f%% %7d %7d %8d" $region $cells [expr {100 * $share}] $region_groups $region_spares $due]
+  puts [format "%-18s %7d %5.1f%% %7d %7d %8d %5d %5d" $region $cells [expr {100 * $share}] $region_groups $region_spares $due $region_used $region_left]
   if {$region_groups < $due} {
     fail "$region has $region_groups groups for its share of $due"
   }
+  incr due_total $due
+  incr used_total $region_used
+  incr left_total $region_left
 }
+puts [format "%-18s %7d %5.1f%% %7d %7d %8d %5d %5d" total $region_total 100.0 [dict size $group_sites] $spare_count $due_total $used_total $left_total]
 set percent [expr {100.0 * $spare_count / $logic_total}]
 puts [format "spares: %d cells in %d groups, %.2f%% of %d logic cells" $spare_count [dict size $groups] $percent $logic_total]
 if {$percent < 1.5 || $percent > 3.0} {

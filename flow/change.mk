@@ -1,0 +1,91 @@
+# Release 1.2: the saturating input counters, made on release 1.1's final database.
+# Included after backend.mk and views.mk, whose rules build release 1.1.
+
+BASE_BUILD := $(BACKEND_BUILD)
+CHANGE_NAME := saturate
+CHANGE_DIR := $(FLOW_ROOT)/build/$(CHANGE_NAME)
+CHANGE_SRC := $(CHANGE_DIR)/src
+CHANGE_BUILD := $(CHANGE_DIR)/flow
+CHANGE_PATCHES := $(FLOW_ROOT)/eco/rtl.patch $(FLOW_ROOT)/eco/tb.patch $(FLOW_ROOT)/eco/design.patch
+CHANGE_RTL = $(addprefix $(CHANGE_SRC)/,$(notdir $(FLOW_RTL)))
+CHANGE_ORFS = $(CHANGE_DIR)/orfs/results/ihp-sg13g2/pdaf_top/base
+
+# The spare cells in reach can't hold the discarded counter's change, so new
+# cells on fill sites are allowed (doc/specification.rst, Release 1.2).
+CHANGE_NEW_CELLS ?= 1
+
+.PHONY: change-src change-synth eco-views eco-views-check
+
+# patched copy of the RTL, the testbench and design.json
+change_src_inputs = $(FLOW_RTL) $(wildcard $(FLOW_ROOT)/tb/*) $(FLOW_ROOT)/design.json $(CHANGE_PATCHES)
+$(CHANGE_DIR)/hash/src: flow-force
+	@mkdir -p $(CHANGE_DIR)/hash
+	$(call flow_hash,$(change_src_inputs))
+$(CHANGE_DIR)/design.json: $(CHANGE_DIR)/hash/src
+	@echo "change: patched copy"
+	@rm -rf $(CHANGE_SRC) && mkdir -p $(CHANGE_SRC)
+	@cp -r $(FLOW_ROOT)/rtl $(FLOW_ROOT)/tb $(FLOW_ROOT)/design.json $(CHANGE_SRC)/
+	@for patch in $(CHANGE_PATCHES); do patch -s -p1 -d $(CHANGE_SRC) < $$patch || exit 1; done
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2]; \
+	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	  $(CHANGE_SRC)/design.json build/$(CHANGE_NAME)/src/ $@
+change-src: $(CHANGE_DIR)/design.json
+
+# synthesis of the patched RTL with release 1.1's own script and settings
+change_synth_inputs = $(CHANGE_DIR)/design.json $(FLOW_DIR)/config.mk $(FLOW_DIR)/macros.mk \
+  $(FLOW_DIR)/synth_keep.tcl $(IHP_TYP_LIB) $(SRAM_TYP_LIBS)
+$(CHANGE_DIR)/hash/synth: $(CHANGE_DIR)/design.json flow-force
+	$(call flow_hash,$(change_synth_inputs) $(CHANGE_RTL))
+$(CHANGE_DIR)/1_synth.v: $(CHANGE_DIR)/hash/synth
+	@echo "change: synth"
+	@mkdir -p $(CHANGE_DIR)/logs
+	@$(ORFS_MAKE) WORK_HOME=$(CHANGE_DIR)/orfs clean_synth > /dev/null
+	@TMPDIR=/tmp timeout $(FLOW_TIMEOUT) /usr/bin/time -f "synth: %e s, %M kB" \
+	  $(ORFS_MAKE) WORK_HOME=$(CHANGE_DIR)/orfs VERILOG_FILES="$(CHANGE_RTL)" \
+	  $(CHANGE_ORFS)/1_2_yosys.v > $(CHANGE_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -n 40 $(CHANGE_DIR)/logs/1_synth.log; exit 1; }
+	@tail -n 1 $(CHANGE_DIR)/logs/1_synth.log
+	@cp $(CHANGE_ORFS)/1_2_yosys.v $@
+change-synth: $(CHANGE_DIR)/1_synth.v
+
+# the changed registers and the patch, from the base's final netlist
+change_patch_inputs = $(BASE_BUILD)/6_final.v $(CHANGE_DIR)/1_synth.v $(FLOW_ROOT)/scripts/eco_compare.py \
+  $(IHP_TYP_LIB) $(SRAM_TYP_LIBS)
+$(CHANGE_DIR)/hash/patch: $(CHANGE_DIR)/1_synth.v $(BASE_BUILD)/6_final.odb flow-force
+	$(call flow_hash,$(change_patch_inputs))
+$(CHANGE_DIR)/eco_patch.json: $(CHANGE_DIR)/hash/patch
+	@echo "change: compare"
+	@timeout 1h python3 $(FLOW_ROOT)/scripts/eco_compare.py --base $(BASE_BUILD)/6_final.v \
+	  --patched $(CHANGE_DIR)/1_synth.v --liberty $(IHP_TYP_LIB) $(SRAM_TYP_LIBS) \
+	  --hold test_se=0 --skip-ports test_so --out $@ > $(CHANGE_DIR)/logs/compare.log 2>&1 \
+	  || { grep -v "^  reg" $(CHANGE_DIR)/logs/compare.log | tail -n 20; exit 1; }
+	@tail -n 1 $(CHANGE_DIR)/logs/compare.log
+
+# the change on the database, then release 1.1's finish stage into the variant's folder
+change_inputs = $(BASE_BUILD)/6_final.odb $(CHANGE_DIR)/eco_patch.json $(BACKEND_SESSION) \
+  $(BACKEND_DIR)/eco_change.tcl $(BACKEND_DIR)/route_check.tcl $(BACKEND_DIR)/settings/eco.tcl
+$(CHANGE_DIR)/hash/change: $(CHANGE_DIR)/eco_patch.json flow-force
+	@mkdir -p $(CHANGE_BUILD)
+	$(call flow_hash,$(change_inputs))
+# The stages write their logs and outputs into the variant's folder.
+$(CHANGE_BUILD)/11_change.odb $(CHANGE_BUILD)/6_final.odb: BACKEND_BUILD = $(CHANGE_BUILD)
+$(CHANGE_BUILD)/11_change.odb: $(CHANGE_DIR)/hash/change
+	$(call backend_stage,eco_change,$(BASE_BUILD)/6_final.odb,PDAF_ECO_PATCH=$(CHANGE_DIR)/eco_patch.json \
+	  PDAF_ECO_NEW_CELLS=$(CHANGE_NEW_CELLS))
+
+change_finish_inputs = $(CHANGE_BUILD)/11_change.odb $(BACKEND_SESSION) $(BACKEND_DIR)/finish.tcl \
+  $(BACKEND_DIR)/gds_pins.py
+$(CHANGE_BUILD)/hash/finish: $(CHANGE_BUILD)/11_change.odb flow-force
+	$(call flow_hash,$(change_finish_inputs))
+$(CHANGE_BUILD)/6_final.odb: $(CHANGE_BUILD)/hash/finish
+	$(call backend_stage,finish,$(CHANGE_BUILD)/11_change.odb)
+
+eco: $(CHANGE_BUILD)/6_final.odb
+
+# hand-off views of the changed design, by views.mk's own rules in the variant's folder
+eco-views: eco
+	@$(MAKE) --no-print-directory views BACKEND_BUILD=$(CHANGE_BUILD)
+
+eco-views-check:
+	@$(MAKE) --no-print-directory views-check BACKEND_BUILD=$(CHANGE_BUILD)
