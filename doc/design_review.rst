@@ -154,6 +154,36 @@ Release 1.0 (commit b28ed0b, run of record signoff_rebuild_4) was reviewed again
      - One input hold arc and one min clock-to-output arc per mode and corner are compared as well, within 2%.
      - ``make views-check`` (``runs/views_check_edges.rst``): 96 of 96 arcs within 0.15% in signoff_rebuild_6
 
+Findings of the release 1.1 review
+----------------------------------
+
+Release 1.1 (run of record signoff_rebuild_6, built from commit c6ee5c0) was reviewed before release 1.2, the first functional change after the base layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The README named c6ee5c0 as release 1.1, but a clean rebuild of c6ee5c0 fails the record check, because its ``runs/signoff.csv`` is release 1.0's.
+     - moderate
+     - Each release is named by the first commit that rebuilds to SIGNOFF PASS, with the commit that the run of record built beside it: release 1.1 is 13df518 (built from c6ee5c0), release 1.0 is ebc71fa (built from b28ed0b).
+     - README, release sections; ``release_1_0_rebuild`` showed the failing case on b28ed0b and the pass on ebc71fa
+   * - W2
+     - Shift hold at sign-off is +0.056 ns, 6 ps above the flow's 0.05 ns margin, because the flow's extraction and sign-off's differ by a few ps at the fast corner.
+     - minor
+     - Release 1.1's flow stays frozen, so the figure stays listed as a weakness. Release 1.2's change repairs nothing: no changed path comes near the margin, and sign-off's own hold figures are judged on the change's database.
+     - sign-off's hold items of ``signoff/pdaf_top_saturate.toml`` in every mode; ``scripts/change_timing.sh`` (changed paths before and after, every mode at both corners)
+   * - W3
+     - Ten spare groups stand in the compensator's region against two by share, four of them within 60 um of each other.
+     - minor
+     - The spare placement of release 1.1 stays as it is. Release 1.2's record says how far the used spares lay from the counters and whether the spread served.
+     - ``runs/release_1_2_change.rst``
+
 Reset clear arcs at the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

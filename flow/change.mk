@@ -7,14 +7,14 @@ CHANGE_DIR := $(FLOW_ROOT)/build/$(CHANGE_NAME)
 CHANGE_SRC := $(CHANGE_DIR)/src
 CHANGE_BUILD := $(CHANGE_DIR)/flow
 CHANGE_PATCHES := $(FLOW_ROOT)/eco/rtl.patch $(FLOW_ROOT)/eco/tb.patch $(FLOW_ROOT)/eco/design.patch
-CHANGE_RTL = $(addprefix $(CHANGE_SRC)/,$(notdir $(FLOW_RTL)))
+CHANGE_RTL = $(addprefix $(CHANGE_SRC)/rtl/,$(notdir $(FLOW_RTL)))
 CHANGE_ORFS = $(CHANGE_DIR)/orfs/results/ihp-sg13g2/pdaf_top/base
 
 # The spare cells in reach can't hold the discarded counter's change, so new
 # cells on fill sites are allowed (doc/specification.rst, Release 1.2).
 CHANGE_NEW_CELLS ?= 1
 
-.PHONY: change-src change-synth eco-views eco-views-check
+.PHONY: change-src change-synth eco-views eco-views-check eco-image
 
 # patched copy of the RTL, the testbench and design.json
 change_src_inputs = $(FLOW_RTL) $(wildcard $(FLOW_ROOT)/tb/*) $(FLOW_ROOT)/design.json $(CHANGE_PATCHES)
@@ -66,10 +66,10 @@ $(CHANGE_DIR)/eco_patch.json: $(CHANGE_DIR)/hash/patch
 change_inputs = $(BASE_BUILD)/6_final.odb $(CHANGE_DIR)/eco_patch.json $(BACKEND_SESSION) \
   $(BACKEND_DIR)/eco_change.tcl $(BACKEND_DIR)/route_check.tcl $(BACKEND_DIR)/settings/eco.tcl
 $(CHANGE_DIR)/hash/change: $(CHANGE_DIR)/eco_patch.json flow-force
-	@mkdir -p $(CHANGE_BUILD)
+	@mkdir -p $(CHANGE_BUILD)/hash
 	$(call flow_hash,$(change_inputs))
 # The stages write their logs and outputs into the variant's folder.
-$(CHANGE_BUILD)/11_change.odb $(CHANGE_BUILD)/6_final.odb: BACKEND_BUILD = $(CHANGE_BUILD)
+$(CHANGE_BUILD)/11_change.odb $(CHANGE_BUILD)/6_final.odb: private BACKEND_BUILD = $(CHANGE_BUILD)
 $(CHANGE_BUILD)/11_change.odb: $(CHANGE_DIR)/hash/change
 	$(call backend_stage,eco_change,$(BASE_BUILD)/6_final.odb,PDAF_ECO_PATCH=$(CHANGE_DIR)/eco_patch.json \
 	  PDAF_ECO_NEW_CELLS=$(CHANGE_NEW_CELLS))
@@ -77,6 +77,7 @@ $(CHANGE_BUILD)/11_change.odb: $(CHANGE_DIR)/hash/change
 change_finish_inputs = $(CHANGE_BUILD)/11_change.odb $(BACKEND_SESSION) $(BACKEND_DIR)/finish.tcl \
   $(BACKEND_DIR)/gds_pins.py
 $(CHANGE_BUILD)/hash/finish: $(CHANGE_BUILD)/11_change.odb flow-force
+	@mkdir -p $(CHANGE_BUILD)/hash
 	$(call flow_hash,$(change_finish_inputs))
 $(CHANGE_BUILD)/6_final.odb: $(CHANGE_BUILD)/hash/finish
 	$(call backend_stage,finish,$(CHANGE_BUILD)/11_change.odb)
@@ -89,3 +90,10 @@ eco-views: eco
 
 eco-views-check:
 	@$(MAKE) --no-print-directory views-check BACKEND_BUILD=$(CHANGE_BUILD)
+
+# picture of the changed area, used spares and new cells highlighted
+eco-image:
+	@mkdir -p $(CHANGE_BUILD)/reports $(CHANGE_BUILD)/logs
+	@cd $(FLOW_ROOT) && PDAF_DB=$(CHANGE_BUILD)/6_final.odb PDAF_IMAGE=$(CHANGE_BUILD)/reports/change.png \
+	  QT_QPA_PLATFORM=offscreen timeout 10m $(OPENROAD_EXE) -no_init -no_splash -exit $(BACKEND_DIR)/change_image.tcl \
+	  > $(CHANGE_BUILD)/logs/change_image.log 2>&1 || { tail -n 20 $(CHANGE_BUILD)/logs/change_image.log; exit 1; }

@@ -368,10 +368,12 @@ proc build_spare_gates {group_index gates points} {
   return $last
 }
 
-# Two-input spare gates left in reach of a point
+# Two-input spare gates left in reach of every point, and the reach that the
+# nearest of them would need
 proc spares_in_reach {points} {
   global free reach
   set count 0
+  set nearest ""
   foreach master {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_and2_2 sg13g2_a21oi_2 sg13g2_mux2_2} {
     if {![dict exists $free $master]} {
       continue
@@ -384,9 +386,12 @@ proc spares_in_reach {points} {
       if {$far <= $reach} {
         incr count
       }
+      if {$nearest eq "" || $far < $nearest} {
+        set nearest $far
+      }
     }
   }
-  return $count
+  return [list $count $nearest]
 }
 
 proc wire_shapes {net} {
@@ -439,10 +444,11 @@ foreach group [dict get $patch patches] {
     }
   }
   set need [expr {[patch_cost $gates] + $has_inverted}]
-  set have [spares_in_reach $points]
+  lassign [spares_in_reach $points] have nearest
   set first [lindex [dict get $group group] 0]
   puts "eco: group $group_index ($first and [expr {[llength [dict get $group group]] - 1}] more): net [$enable getName] splits, [llength $moved] loads move; patch $gates"
-  puts "eco: group $group_index needs $need two-input gates; $have two-input spare gates are free within $reach um"
+  puts [format "eco: group %d needs %d two-input gates; %d two-input spare gates are free within %.0f um of all %d pins it joins, the nearest at %.0f um" \
+    $group_index $need $have $reach [llength $points] $nearest]
 
   set spare_patch [expr {[lindex $gates 0 0] ne "andnot" && !$has_inverted && $need <= $have}]
   if {$spare_patch} {
@@ -493,15 +499,6 @@ dict for {name net} $touched {
   $net setDoNotTouch $kept
 }
 puts "eco: [dict size $touched] nets to route: [lsort [dict keys $touched]]"
-# Every layer above the change's own is closed to the new guides, so that the
-# rerouted nets touch as few masks as they can; the old guides still reach
-# TopMetal1, so the routing layers themselves can't be lowered (DRT-0155).
-set low_layers [stage_env PDAF_ECO_LOW_LAYERS {Metal2 Metal3}]
-foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
-  if {$layer ni $low_layers} {
-    set_global_routing_layer_adjustment $layer 1.0
-  }
-}
 global_route -end_incremental -congestion_report_file $output_dir/reports/change_congestion.rpt
 detailed_route -output_drc $output_dir/reports/change_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]

@@ -407,8 +407,9 @@ class Engine:
         return {
             "rows_accepted": self.core.rows_accepted & 0xFFFF,
             "bands": self.core.bands_correlated & 0xFFFF,
-            "rows_dropped": self.input.rows_dropped & 0xFFFF,
-            "rows_discarded": self.input.rows_discarded & 0xFFFF,
+            # from release 1.2 on the input counters stop at 65,535
+            "rows_dropped": min(self.input.rows_dropped, 0xFFFF),
+            "rows_discarded": min(self.input.rows_discarded, 0xFFFF),
         }
 
 

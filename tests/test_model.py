@@ -101,6 +101,16 @@ class RowTest(unittest.TestCase):
         self.assertEqual(engine.counters()["rows_dropped"], 1)
         self.assertEqual(len(engine.bands), 2)
 
+    def test_input_counters_stop_at_limit(self):
+        engine = model.Engine()
+        engine.enable()
+        engine.input.rows_dropped = 0xFFFE
+        engine.input.rows_discarded = 0xFFFE
+        engine.rows([flat_row(1, 10, 10)] * 3)
+        engine.rows([flat_row(3, 10, 10)] + [flat_row(1, 10, 10, beats=1)] * 3)
+        counters = engine.counters()
+        self.assertEqual((counters["rows_dropped"], counters["rows_discarded"]), (0xFFFF, 0xFFFF))
+
 
 class GainTest(unittest.TestCase):
     def test_format_2_10_truncates(self):
