@@ -82,11 +82,13 @@ change-own-checks:
 	@$(MAKE) -k --no-print-directory occ-netlist-sim occ-timed-sim flow-check-floorplan flow-check-spares \
 	  clock-report reset-clear chain-sim views-check port-slack \
 	  FLOW_BUILD=$(CHANGE_BUILD) BACKEND_BUILD=$(CHANGE_BUILD) CHAIN_DB=$(CHANGE_BUILD)/6_final.odb \
+	  CHAIN_REPORT=$(FLOW_BUILD)/reports/scan_chains.rpt \
 	  CHECK_ODB=$(CHANGE_BUILD)/6_final.odb OCC_NETLIST_OUT=build/sim-own/occ-netlist-$(CHANGE_NAME) \
-	  OCC_TIMED_OUT=build/sim-own/occ-timed-$(CHANGE_NAME)
-	@RESET_X_OUT=build/sim-own/reset_x-$(CHANGE_NAME) scripts/sim_reset_x.sh $(CHANGE_SRC)/rtl/pdaf_input.sv
-	@scripts/change_timing.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final_ \
-	  $(CHANGE_BUILD)/6_final.odb $(CHANGE_BUILD)/6_final_ $(CHANGE_BUILD)/reports/change_timing.rst
+	  OCC_TIMED_OUT=build/sim-own/occ-timed-$(CHANGE_NAME); status=$$?; \
+	RESET_X_OUT=build/sim-own/reset_x-$(CHANGE_NAME) scripts/sim_reset_x.sh $(CHANGE_SRC)/rtl/pdaf_input.sv || status=1; \
+	scripts/change_timing.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final_ \
+	  $(CHANGE_BUILD)/6_final.odb $(CHANGE_BUILD)/6_final_ $(CHANGE_BUILD)/reports/change_timing.rst || status=1; \
+	exit $$status
 
 # Releases 1.1 and 1.2: every own check and both sign-off runs run; the target
 # fails if any of them fails. build/own-checks.status keeps the exit statuses.
