@@ -138,3 +138,8 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 32
+
+# release 1.1's wrapping counters, planted in the patched copy
+[[fault]]
+patch = "tests/faults/saturate_wraps.patch"
+fails = "bench:run/test=saturate"
