@@ -116,12 +116,12 @@ what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the widest writable field is GAIN_LO and GAIN_HI at bits 23 to 0, so write data bits 24 to 31 are ignored"
 
-# frozen figures of the change: the two gates of the dropped counter on spares,
-# seven new gates for the discarded counter on fill sites, 29 nets whose pins
-# changed and three that the router moved beside them
+# Frozen figures of a metal-only change. The nets are the 29 whose pins the
+# change moves and the three that the router moved beside them. The seven new
+# cells of the discarded counter's change break cells_added, which stays open.
 [[goal]]
 figure = "cells_added"
-max = 7
+max = 0
 
 [[goal]]
 figure = "cells_removed"

@@ -6,13 +6,27 @@ Aisne-PDAF is the phase-detect autofocus statistics engine of a stacked image se
 
 Routed layout of the run of record of release 1.1, `signoff_rebuild_6` (`make signoff` from a fresh clone, picture by `flow/image.tcl` of its final database, the 52 spare-cell groups highlighted in yellow). Macros: the accumulator banks along the north and south edges, the row buffers and gain table on the west, the curve memory at the north-east corner.
 
+## Release 1.2
+
+Release 1.2 makes the two input counters, ``ROWS_DROPPED`` and ``ROWS_DISCARDED``, stop at 65,535 instead of wrapping, since about 1.1 s of sustained backpressure took a wrapping ``ROWS_DROPPED`` back to a few counts (doc/specification.rst, Row and band rules). The four core counters keep wrapping. It is the first functional change after the base layers, and it was made on release 1.1's final database as `make` rebuilds it, which stays untouched: release 1.1's RTL, constraints and flow scripts are unchanged, the RTL and testbench changes are patches in `eco/`, and `make eco` builds the change into `build/saturate` (doc/specification.rst, Changes on the final database).
+
+**Release 1.2 is not signed off as a metal-only change.** The dropped counter's change sits on two spare gates of group 13, 215 and 218 um from the farthest pin they join. The discarded counter's enable enters its carry chain at bit 4, so no existing prefix term above bit 3 can be reused, and its saturation needs 14 two-input gates where no free spare gate lies within 250 um of every pin it joins (the two nearest groups hold 12 in all). It was therefore made of seven new cells on fill sites, with no start cell moved, resized or removed. `signoff/pdaf_top_saturate.toml` keeps the base layers in its `[frozen]` table, and that item stays open in `signoff/pending` with the gate count as its reason. Every other check of the change's configuration passes (runs/release_1_2_change.rst).
+
+RUN_OF_RECORD_PARAGRAPH
+
+### Masks that change
+
+The seven new cells and ten fill cells change the base layers at seven sites beside the discarded counter. The 32 rerouted nets change Metal1 to Metal5 and TopMetal1 with their vias (Via1 to Via4 and TopVia1): a net whose pins change loses its whole wire, and the old wire of one split net reached TopMetal1. Lowering the rerouted nets' top layer stops the router on the old guides (DRT-0155).
+
+### Release 1.2 figures
+
+CHANGE_TABLE
+
 ## Release 1.1
 
-Release 1.1 is commit **c6ee5c0**, signed off by the run of record **`signoff_rebuild_6`**: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of that commit, with the lock folder beside it and an empty `build/`, which built the design from RTL to GDS, wrote the hand-off views, ran every own check and the whole `signoff run`, and ended with **SIGNOFF PASS** (30 passed, the lock check among them; not applicable: frozen, rebuilt, levels, record) and every own check passing, in 102 minutes (runs/signoff_rebuild_6.rst). `signoff run signoff/pdaf_top.toml --release` on the same build then passed as well (**SIGNOFF PASS**, 31 passed, the lock and record checks among them, the record check 18 of 18 against the `runs/signoff.csv` that the run of record had written; not applicable: frozen, rebuilt, levels), with nothing in `signoff/pending`, and `make views` on that build found the views up to date. The run of record wrote `runs/signoff.csv`, which later runs are compared with. `signoff/pending` is empty.
+Release 1.1 is commit **13df518**, the first commit that rebuilds to SIGNOFF PASS. Its run of record **`signoff_rebuild_6`** built commit c6ee5c0: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with the lock folder beside it and an empty `build/`, which built the design from RTL to GDS, wrote the hand-off views, ran every own check and the whole `signoff run`, and ended with **SIGNOFF PASS** (30 passed, the lock check among them; not applicable: frozen, rebuilt, levels, record) and every own check passing, in 102 minutes (runs/signoff_rebuild_6.rst). `signoff run signoff/pdaf_top.toml --release` on the same build then passed as well (**SIGNOFF PASS**, 31 passed, the record check 18 of 18 against the `runs/signoff.csv` that the run of record had written). c6ee5c0 itself carries release 1.0's `runs/signoff.csv`, so a rebuild of it fails the record check; 13df518 adds the run's own `runs/signoff.csv`, and no file that the build reads changed between them apart from the picture script.
 
-Later commits add only documentation, records under runs/, a test case and the picture script's highlight; `git diff --stat c6ee5c0 HEAD` lists no file that the build reads apart from `flow/image.tcl`, which only draws the picture, and `runs/signoff.csv`, which the run of record wrote and which is on main from 13df518 on. To rebuild release 1.1, check out 13df518 or a later commit with the same build inputs (c6ee5c0 itself carries release 1.0's `runs/signoff.csv`, so its record check would fail) and run `make signoff` with `build/` empty.
-
-## Targets and results
+## Release 1.1 targets and results
 
 Figures name the run that made them. `signoff_rebuild_6` is the run of record above; `bench` is the testbench's workload run inside its sign-off; `place_first_pass` is the first placement (runs/place_first_pass.rst). Slack is sign-off's own, on its own extraction.
 
@@ -47,7 +61,7 @@ Figures name the run that made them. `signoff_rebuild_6` is the run of record ab
 | port budgets against the outside trees (2.70, 1.73, 1.13 ns) | no top repair on `pix_*`, `crv_*`, `reg_*` | every port group positive at every corner; stream output hold +0.537 ns fast, +1.236 ns slow; `crv_ready` setup +0.308 ns slow | `scripts/port_slack.sh` with sign-off's extraction, signoff_rebuild_6 | met |
 | spare cells | about 2% of the logic cells, by region, every logic cell within 250 um of a group | 780 cells in 52 groups, 2.05% of 38,029; farthest logic cell 241 um | `make flow-check-spares`, signoff_rebuild_6 | met |
 
-## Changes since release 1.0
+## Release 1.1 changes since release 1.0
 
 The RTL is unchanged since release 1.0. Each change below has its record under runs/.
 
@@ -60,7 +74,7 @@ The RTL is unchanged since release 1.0. Each change below has its record under r
 
 ## Release 1.0
 
-Release 1.0 is commit b28ed0b, signed off by `signoff_rebuild_4` (runs/signoff_rebuild_4.rst). Its record file, `runs/signoff.csv` as `signoff_rebuild_4` wrote it, and its README were committed after it, up to ebc71fa, which changes no build input. To rebuild release 1.0, check out ebc71fa and run `make signoff` with `build/` empty:
+Release 1.0 is commit **ebc71fa**, the first commit that rebuilds to SIGNOFF PASS. Its run of record `signoff_rebuild_4` (runs/signoff_rebuild_4.rst) built commit b28ed0b; its record file, `runs/signoff.csv` as `signoff_rebuild_4` wrote it, and its README were committed after it, up to ebc71fa, which changes no build input. To rebuild release 1.0, check out ebc71fa and run `make signoff` with `build/` empty:
 
     git checkout ebc71fa
     make signoff
@@ -69,11 +83,21 @@ At b28ed0b itself the same build passes every check but the record check, which 
 
 ## What is closed and what is open
 
-Closed in this release: the changes above, each by the run of record (runs/port_budgets.rst, runs/spares.rst, runs/eco_test_modes.rst, runs/occ_timed.rst, runs/views_check_edges.rst). runs/table.rst lists every run.
+Closed in release 1.2: the saturating input counters, with their tests, the model, the documents and the change's sign-off (runs/release_1_2_change.rst), and the findings of the release 1.1 review (doc/design_review.rst, W1 to W3). Closed in release 1.1: the changes above, each by its run of record (runs/port_budgets.rst, runs/spares.rst, runs/eco_test_modes.rst, runs/occ_timed.rst, runs/views_check_edges.rst). runs/table.rst lists every run.
 
-`signoff/pending` is empty: no row of the sign-off is open, and no row is open as a fault of the `signoff` command.
+Open, in `signoff/pending`:
+
+| row | reason |
+|---|---|
+| `pdaf_top_saturate:frozen:base_layers` | release 1.2 is not metal-only: the `ROWS_DISCARDED` change needs 14 two-input gates and no free spare gate lies within 250 um of every pin it joins (groups 13 and 45, the nearest, hold 12 two-input gates in all), so it is made of seven new cells on fill sites with placement kept |
+
+No row is open as a fault of the `signoff` command, and no locked limit was found to misstate the requirements.
 
 Known weaknesses, each written down where it is argued:
+
+- **Release 1.2 touches many masks**: the base layers at seven sites, and Metal1 to TopMetal1 with their vias, because each net whose pins change is rerouted whole (runs/release_1_2_change.rst).
+- **The change's comparison is simulation**: `scripts/eco_compare.py` finds the changed registers and checks its patches on random and targeted vectors, which is evidence only; sign-off's equiv and rtl checks prove the result. It handles register next states alone, patches of one or two spare gates or an enable ANDed with the complement of a cube, and maps only two-gate patches onto spares (a cube goes to new cells, or fails the stage when new cells are not allowed).
+- **The change's own timing table** (`scripts/change_timing.sh`) rests on the flow's extraction; sign-off's figures on its own extraction are in the run of record.
 
 - **Mutant 107** of the mutants check, `u_accumulate.u_req_sync.stage2 is never reset` (rtl/pdaf_sync.sv:14), survives (19 of 20 control mutants caught in signoff_rebuild_6). Every clock runs through a reset of the specified minimum length, so the second synchroniser stage reads 0 long before the release with or without its own reset, and no port differs; only a reset between two edges of a stopped clock in `test_mode`, for which the specification defines no behaviour, could show it. The argument is in doc/design_review.rst (Known weaknesses).
 - **Shift-mode hold** is above the 0.05 ns margin at sign-off by 6 ps (+0.056 ns, `test_si[5]` into a scan flop, fast corner); the ECO reaches the margin on its own extraction, and sign-off's differs by a few ps.
@@ -98,7 +122,7 @@ Known weaknesses, each written down where it is argued:
 
 The project needs the machine's installed tools: `signoff` (the sign-off command, version 1.6d), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Icarus Verilog 13, Verilator 5, KLayout and Python 3.11. The PDK is IHP SG13G2 in `$PDK_ROOT/ihp-sg13g2`, with the ORFS platform in `$FLOW_HOME/platforms/ihp-sg13g2`. The two SRAM macros that the ORFS platform lacks (`RM_IHPSG13_2P_512x32_c2_bm_bist`, `RM_IHPSG13_1P_512x32_c2_bm_bist`) are read from the PDK's `libs.ref/sg13g2_sram` by path. Nothing of the PDK is copied into the repository.
 
-Only `SIGNOFF PASS` from `signoff run signoff/pdaf_top.toml` is sign-off. The project's own checks cover what the command does not measure: the OCC pulse simulation on the RTL, on the final netlist at zero delay and on the OCC cells with the final database's delays, the four-state reset simulation, the scan-chain shift simulation, the clock insertion and skew report, the timing of the reset clear arcs (which the timer leaves out), the floorplan check, the spare-cell check, the views check and the port slack table. No sign-off row is open as a fault of the `signoff` command.
+Only `SIGNOFF PASS` from `signoff run` is sign-off: `signoff/pdaf_top.toml` for release 1.1's database, and `signoff/pdaf_top_saturate.toml` for release 1.2's, which includes the same locked limits, reads the patched copy under `build/saturate`, and compares the changed database with release 1.1's through its `[frozen]` table. The project's own checks cover what the command does not measure: the OCC pulse simulation on the RTL, on the final netlist at zero delay and on the OCC cells with the final database's delays, the four-state reset simulation, the scan-chain shift simulation, the clock insertion and skew report, the timing of the reset clear arcs (which the timer leaves out), the floorplan check, the spare-cell check, the views check and the port slack table, and for release 1.2 the timing of the changed paths before and after the change. `make signoff` runs each of them on both databases. No sign-off row is open as a fault of the `signoff` command.
 
 ## Use
 
@@ -106,17 +130,21 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the OCC and four-state simulations, the flow through global placement and the spares stage with its guards (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and the spares check, and `signoff run --early` on the spares database. It took 8 minutes on a clean clone with an empty HOME on the machine of `signoff_rebuild_6`.
+It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants` on release 1.1's configuration and, after applying the patches in `eco/` to a copy, on release 1.2's, the OCC and four-state simulations, the flow through global placement and the spares stage with its guards (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and the spares check, and `signoff run --early` on the spares database. It took CI_MINUTES on a clean clone with an empty HOME on the machine of `signoff_rebuild_7`.
 
 Other targets:
 
 | target | does |
 |---|---|
 | `make bench` | the bench, coverage and mutants through `signoff` |
+| `make change-bench` | the same on release 1.2's configuration, after applying the patches in `eco/` |
+| `make eco` | release 1.2 on release 1.1's final database (which it builds first, as `make finish` does): the patched copy, its synthesis, the comparison, the change stage and finish, into `build/saturate` |
+| `make eco-views`, `make eco-views-check`, `make eco-image` | release 1.2's hand-off views and their check, and the picture of the changed area |
+| `make change-own-checks` | every own check on release 1.2's database, and the timing of the changed paths |
 | `make flow-place` | synthesis, floorplan, scan, power grid, placement |
 | `make finish` | clock trees, shift-mode hold, global and detailed routing, the ECO on extracted parasitics in shift, capture and func (`make eco`), fill and GDS |
 | `make views` | the hand-off views of the final database into `build/flow/views` (below) |
-| `make signoff` | everything from a clean build to GDS and the views, the project's own checks, and the whole `signoff run`; both run, and the target fails if either fails (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make signoff` | everything from a clean build to GDS and the views for releases 1.1 and 1.2, the project's own checks on both databases, and the whole `signoff run` on both configurations; all run, and the target fails if any fails (`SIGNOFF_FLAGS=--record` writes both configurations' rows of runs/signoff.csv) |
 | `make occ-sim`, `make occ-netlist-sim`, `make occ-timed-sim`, `make reset-sim`, `make chain-sim`, `make clock-report`, `make reset-clear`, `make flow-check-floorplan`, `make flow-check-spares`, `make views-check`, `make port-slack` | the project's own checks (`make own-checks` runs them all) |
 | `make flow-image IMAGE_STAGE=routed` | the picture of the final database, spare cells in yellow, into `build/flow/reports/routed.png` |
 
@@ -124,7 +152,7 @@ Stages write their databases under `build/` and rerun only when the content of a
 
 ## Views
 
-`make views` writes, from the final database and its extraction, with no file committed:
+`make views` writes, from the final database and its extraction, with no file committed (`make eco-views` writes the same set for release 1.2 into `build/saturate/flow/views`):
 
 - `pdaf_top.gds` and the LEF abstract `pdaf_top.lef`;
 - `pdaf_top.v`, the final netlist, and `pdaf_top_{slow,typ,fast}.spef`;
