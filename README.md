@@ -24,7 +24,7 @@ CHANGE_TABLE
 
 ## Release 1.1
 
-Release 1.1 is commit **13df518**, the first commit that rebuilds to SIGNOFF PASS. Its run of record **`signoff_rebuild_6`** built commit c6ee5c0: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with the lock folder beside it and an empty `build/`, which built the design from RTL to GDS, wrote the hand-off views, ran every own check and the whole `signoff run`, and ended with **SIGNOFF PASS** (30 passed, the lock check among them; not applicable: frozen, rebuilt, levels, record) and every own check passing, in 102 minutes (runs/signoff_rebuild_6.rst). `signoff run signoff/pdaf_top.toml --release` on the same build then passed as well (**SIGNOFF PASS**, 31 passed, the record check 18 of 18 against the `runs/signoff.csv` that the run of record had written). c6ee5c0 itself carries release 1.0's `runs/signoff.csv`, so a rebuild of it fails the record check; 13df518 adds the run's own `runs/signoff.csv`, and no file that the build reads changed between them apart from the picture script.
+Release 1.1 is commit **13df518**, the first commit that rebuilds to SIGNOFF PASS. Its run of record **`signoff_rebuild_6`** built commit c6ee5c0: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with the lock folder beside it and an empty `build/`, which built the design from RTL to GDS, wrote the hand-off views, ran every own check and the whole `signoff run`, and ended with **SIGNOFF PASS** (30 passed, the lock check among them; not applicable: frozen, rebuilt, levels, record) and every own check passing, in 102 minutes (runs/signoff_rebuild_6.rst). `signoff run signoff/pdaf_top.toml --release` on the same build then passed as well (**SIGNOFF PASS**, 31 passed, the record check 18 of 18 against the `runs/signoff.csv` that the run of record had written). c6ee5c0 itself carries release 1.0's `runs/signoff.csv`, so a rebuild of it fails the record check; 13df518 adds the run's own `runs/signoff.csv`, and no file that the build reads changed between them apart from the picture script. To rebuild release 1.1 alone, check out 13df518 and run `make signoff` with `build/` empty; on later commits `make signoff` builds release 1.1's database first and then release 1.2's on it, and `make finish views` stops at release 1.1.
 
 ## Release 1.1 targets and results
 
