@@ -12,6 +12,10 @@ Release 1.2 makes the two input counters, ``ROWS_DROPPED`` and ``ROWS_DISCARDED`
 
 **Release 1.2 is not signed off as a metal-only change.** The dropped counter's change sits on two spare gates of group 13, 215 and 218 um from the farthest pin they join. The discarded counter's enable enters its carry chain at bit 4, so no existing prefix term above bit 3 can be reused, and its saturation needs 14 two-input gates where no free spare gate lies within 250 um of every pin it joins (the two nearest groups hold 12 in all). It was therefore made of seven new cells on fill sites, with no start cell moved, resized or removed. `signoff/pdaf_top_saturate.toml` keeps the base layers in its `[frozen]` table, and that item stays open in `signoff/pending` with the gate count as its reason. Every other check of the change's configuration passes (runs/release_1_2_change.rst).
 
+![changed area of release 1.2](runs/change_rebuild_7.png)
+
+The changed area of release 1.2 in the run of record (`make eco-image`, `flow/change_image.tcl`): the two used spare cells of group 13 near the bottom, the seven new cells beside the discarded counter on the left, and the new nets between them highlighted, over the placed cells; the long net runs to the dropped counter's bits.
+
 RUN_OF_RECORD_PARAGRAPH
 
 ### Masks that change
@@ -130,7 +134,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants` on release 1.1's configuration and, after applying the patches in `eco/` to a copy, on release 1.2's, the OCC and four-state simulations, the flow through global placement and the spares stage with its guards (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and the spares check, and `signoff run --early` on the spares database. It took CI_MINUTES on a clean clone with an empty HOME on the machine of `signoff_rebuild_7`.
+It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants` on release 1.1's configuration and, after applying the patches in `eco/` to a copy, on release 1.2's, the OCC and four-state simulations, the flow through global placement and the spares stage with its guards (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and the spares check, and `signoff run --early` on the spares database. It took 8 minutes on a clean clone of 905f29e with an empty HOME on the machine of `signoff_rebuild_7`.
 
 Other targets:
 
