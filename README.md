@@ -8,15 +8,15 @@ Routed layout of the run of record of release 1.1, `signoff_rebuild_6` (`make si
 
 ## Release 1.2
 
-Release 1.2 makes the two input counters, ``ROWS_DROPPED`` and ``ROWS_DISCARDED``, stop at 65,535 instead of wrapping, since about 1.1 s of sustained backpressure took a wrapping ``ROWS_DROPPED`` back to a few counts (doc/specification.rst, Row and band rules). The four core counters keep wrapping. It is the first functional change after the base layers, and it was made on release 1.1's final database as `make` rebuilds it, which stays untouched: release 1.1's RTL, constraints and flow scripts are unchanged, the RTL and testbench changes are patches in `eco/`, and `make eco` builds the change into `build/saturate` (doc/specification.rst, Changes on the final database).
+Release 1.2 makes the two input counters, `ROWS_DROPPED` and `ROWS_DISCARDED`, stop at 65,535 instead of wrapping, since about 1.1 s of sustained backpressure took a wrapping `ROWS_DROPPED` back to a few counts (doc/specification.rst, Row and band rules). The four core counters keep wrapping. It is the first functional change after the base layers, and it was made on release 1.1's final database as `make` rebuilds it, which stays untouched: release 1.1's RTL, constraints and flow scripts are unchanged, the RTL and testbench changes are patches in `eco/`, and `make eco` builds the change into `build/saturate` (doc/specification.rst, Changes on the final database).
 
-**Release 1.2 is not signed off as a metal-only change.** The dropped counter's change sits on two spare gates of group 13, 215 and 218 um from the farthest pin they join. The discarded counter's enable enters its carry chain at bit 4, so no existing prefix term above bit 3 can be reused, and its saturation needs 14 two-input gates where no free spare gate lies within 250 um of every pin it joins (the two nearest groups hold 12 in all). It was therefore made of seven new cells on fill sites, with no start cell moved, resized or removed. `signoff/pdaf_top_saturate.toml` keeps the base layers in its `[frozen]` table, and that item stays open in `signoff/pending` with the gate count as its reason. Every other check of the change's configuration passes (runs/release_1_2_change.rst).
+**Release 1.2 is not signed off as a metal-only change.** The dropped counter's change sits on two spare gates of group 13, 215 and 218 um from the farthest pin they join. The discarded counter's enable enters its carry chain at bit 4, so no existing prefix term above bit 3 can be reused, and its saturation needs 14 two-input gates where no free spare gate lies within 250 um of every pin it joins (the two nearest groups hold 12 in all). It was therefore made of seven new cells on fill sites, with no start cell moved, resized or removed. `signoff/pdaf_top_saturate.toml` keeps the base layers in its `[frozen]` table and holds cells_added at 0 as a goal, and both items stay open in `signoff/pending` with the gate count as their reason. Every other check of the change's configuration passes (runs/release_1_2_change.rst).
 
 ![changed area of release 1.2](runs/change_rebuild_7.png)
 
 The changed area of release 1.2 in the run of record (`make eco-image`, `flow/change_image.tcl`): the two used spare cells of group 13 near the bottom, the seven new cells beside the discarded counter on the left, and the new nets between them highlighted, over the placed cells; the long net runs to the dropped counter's bits.
 
-RUN_OF_RECORD_PARAGRAPH
+Release 1.2 stands at commit **8a83478**, the first commit that holds the run of record's `runs/signoff.csv`, but it is not a signed-off release while the two rows of `signoff/pending` stay open. The run of record **`signoff_rebuild_7`** built commit 35902db, which has the same build inputs (runs/signoff_rebuild_7.rst). A fresh clone of 8d529a8 with the lock folder beside it and an empty `build/` ran `make model-test bench finish views`, moved to 35902db (no stage input changed, so no stage was redone) and ran `make signoff SIGNOFF_FLAGS=--record`, 94 minutes in all. Release 1.1's configuration ended **SIGNOFF PASS** (30 passed, the lock check among them) with every figure of `signoff_rebuild_6`, and release 1.2's **SIGNOFF OPEN** (29 passed, the lock check among them; open: `frozen` on the base layers and `goals` on cells_added, both in `signoff/pending`); every own check passed on both databases. RELEASE_SENTENCE To rebuild both releases, check out 8a83478 or a later commit with the same build inputs and run `make signoff` with `build/` empty.
 
 ### Masks that change
 
@@ -24,7 +24,23 @@ The seven new cells and ten fill cells change the base layers at seven sites bes
 
 ### Release 1.2 figures
 
-CHANGE_TABLE
+Each figure is from `signoff_rebuild_7`, on release 1.2's database; runs/release_1_2_change.rst has the change's own figures.
+
+| target | limit | measured | state |
+|---|---|---|---|
+| input counters stop at 65,535 | by each cause, held, read through the snapshot, cleared by a clk_rd reset alone, first count 1 | bench `+test=saturate` passes on the patched RTL and on both netlists (gatesim 24 of 24); it fails on release 1.1's RTL (runs/saturate_tests_on_1_1.rst, and the faults check, 1 of 1) | met |
+| function of the change | the database equals the patched synthesis and the patched RTL | equiv 6 of 6, rtl 6 of 6; 32 changed registers found, none other | met |
+| metal-only change | base layers unchanged, no cell added | 7 cells added on fill sites, 0 moved, resized or removed; base layers differ at 7 sites | **open** (`signoff/pending`) |
+| start cells, ports, pins, outline, clock tree | unchanged | unchanged (`frozen`, 5 of 6 items) | met |
+| nets rerouted | those whose pins change and what the router moves beside them | 32 (29 and 3); no clock net | met |
+| setup, all modes, slow | no negative slack | +0.308 ns, release 1.1's path; the changed counters at +1.360 ns (flow's extraction) | met |
+| hold, all modes and corners | no negative slack, 0.05 ns margin at the fast corner | +0.071 ns fast in func and capture, +0.056 ns in shift (release 1.1's paths); new nets at +0.425 ns fast | met |
+| clock insertion and skew | 2.7 ns, 0.6 ns | unchanged: clk_core 2.126 to 2.322, clk_rd 2.390 to 2.503, clk_reg 2.186 to 2.385 ns | met |
+| electrical, IR drop, DRC, LVS | as release 1.1 | 28 of 28; 0.073% and 0.050%; no marker in 862 rules; 161,559 instances, no fault | met |
+| crossings, scan chains, OCC | as release 1.1 | crossings 13 of 13; 8 chains, 1,095 shift cycles; OCC with and without delays, 0 violations | met |
+| spares | used and left per region | 2 used, 570 left (108 in the compensator region) | recorded |
+| cells and power | not bounded | 30,752 cells; 20.53 mW | recorded |
+| hand-off views | usable by the top | written into `build/saturate/flow/views` with their manifest; views check 96 of 96 arcs within 0.15% | met |
 
 ## Release 1.1
 
@@ -94,6 +110,7 @@ Open, in `signoff/pending`:
 | row | reason |
 |---|---|
 | `pdaf_top_saturate:frozen:base_layers` | release 1.2 is not metal-only: the `ROWS_DISCARDED` change needs 14 two-input gates and no free spare gate lies within 250 um of every pin it joins (groups 13 and 45, the nearest, hold 12 two-input gates in all), so it is made of seven new cells on fill sites with placement kept |
+| `pdaf_top_saturate:goals:cells_added` | the same seven new cells, against the metal-only goal of 0 |
 
 No row is open as a fault of the `signoff` command, and no locked limit was found to misstate the requirements.
 
