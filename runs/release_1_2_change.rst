@@ -90,3 +90,14 @@ Tests
 -----
 
 The testbench patch adds ``+test=saturate``: each counter reaches 65,535 by each of its causes in mid-traffic (1-beat rows discarded for their beat count, 1-beat PD rows skipped while the input waits for a frame start, and 1-beat PD rows dropped behind a request that waits for a bank), holds there on the next eight such rows, is read through the snapshot at 65,535, and is cleared by a reset of the clk_rd domain alone, after which the first row of the same cause reads 1. Taken frames before and after are checked against the model. The run takes about 2 s in Verilator, and all twelve runs 12.5 s. Run on release 1.1's RTL, it fails (runs/saturate_tests_on_1_1.rst), and the change configuration keeps that as its fault.
+
+Checks seen to fail
+-------------------
+
+Each of the change's own checks was run once on a bad input, outside the run of record:
+
+- ``scripts/eco_compare.py`` with release 1.1's own synthesis netlist as the patched netlist: ``FAIL: no endpoint changed between the two netlists`` (exit 1). With ``--mutate wrong``, which drops one net from the discarded counter's cube: every check round finds the 16 ``rows_discarded`` registers different, ``FAIL: the patched base differs from the patched netlist`` (exit 1). A first version of that mutation crashed on the cube (exit 1, a Python error) and was replaced; the change only touches the mutation branch, and ``make eco`` after it reran the comparison alone, which wrote the same patch, so no later stage was redone.
+- ``flow/eco_change.tcl`` with new cells not allowed (``PDAF_ECO_NEW_CELLS=0``): ``eco: FAIL group 0 needs 14 two-input gates against 0 free spare gates within 250.0 um`` (exit 1, no database written).
+- ``scripts/check_spares.tcl`` with ``tests/cases/spares_used_untied.tcl``, which opens an input of a used spare: ``FAIL: g13_compensator: used spare_g13_compensator_3/A is not connected``, ``SPARES CHECK FAILED``.
+- ``scripts/change_timing.sh`` with a missing database or SPEF prefix, and with an SDC that can't be read: it names the input or the failed session and exits 1.
+- The new bench run on release 1.1's RTL fails (runs/saturate_tests_on_1_1.rst), and the model's self-test ``test_input_counters_stop_at_limit`` fails on the wrapping model, reading (1, 1) for (65,535, 65,535).

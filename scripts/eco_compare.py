@@ -785,7 +785,10 @@ def main():
     if args.mutate == "wrong":
         # the check's own test: a patch with the wrong gate must fail below
         g = patches[0]["gates"][-1]
-        g[0] = {"and2": "nor2", "nand2": "and2", "nor2": "and2", "a21oi": "nand2", "inv": "wire"}.get(g[0], "inv")
+        if g[0] == "andnot":
+            g[1] = g[1][:-1]  # a literal short
+        else:
+            g[0] = {"and2": "nor2", "nand2": "and2", "nor2": "and2", "a21oi": "nand2", "inv": "wire"}.get(g[0], "inv")
     if args.mutate == "nopatch":
         patches = []
 
