@@ -68,7 +68,10 @@ change_inputs = $(BASE_BUILD)/6_final.odb $(CHANGE_DIR)/eco_patch.json $(BACKEND
 $(CHANGE_DIR)/hash/change: $(CHANGE_DIR)/eco_patch.json flow-force
 	@mkdir -p $(CHANGE_BUILD)/hash
 	$(call flow_hash,$(change_inputs))
-# The stages write their logs and outputs into the variant's folder.
+# The stages write their logs and outputs into the variant's folder. A sub-make
+# on the variant's folder (views, own checks) builds no database, so it leaves
+# these rules out rather than override backend.mk's finish rule.
+ifneq ($(abspath $(BACKEND_BUILD)),$(abspath $(CHANGE_BUILD)))
 $(CHANGE_BUILD)/11_change.odb $(CHANGE_BUILD)/6_final.odb: private BACKEND_BUILD = $(CHANGE_BUILD)
 $(CHANGE_BUILD)/11_change.odb: $(CHANGE_DIR)/hash/change
 	$(call backend_stage,eco_change,$(BASE_BUILD)/6_final.odb,PDAF_ECO_PATCH=$(CHANGE_DIR)/eco_patch.json \
@@ -83,13 +86,14 @@ $(CHANGE_BUILD)/6_final.odb: $(CHANGE_BUILD)/hash/finish
 	$(call backend_stage,finish,$(CHANGE_BUILD)/11_change.odb)
 
 eco: $(CHANGE_BUILD)/6_final.odb
+endif
 
 # hand-off views of the changed design, by views.mk's own rules in the variant's folder
 eco-views: eco
-	@$(MAKE) --no-print-directory views BACKEND_BUILD=$(CHANGE_BUILD)
+	@$(MAKE) --no-print-directory views BACKEND_BUILD=$(CHANGE_BUILD) FLOW_BUILD=$(CHANGE_BUILD)
 
 eco-views-check:
-	@$(MAKE) --no-print-directory views-check BACKEND_BUILD=$(CHANGE_BUILD)
+	@$(MAKE) --no-print-directory views-check BACKEND_BUILD=$(CHANGE_BUILD) FLOW_BUILD=$(CHANGE_BUILD)
 
 # picture of the changed area, used spares and new cells highlighted
 eco-image:
