@@ -339,7 +339,7 @@ Sign-off of the change uses ``signoff/pdaf_top_saturate.toml``, whose ``[frozen]
 Release 1.2
 ~~~~~~~~~~~
 
-Release 1.2 makes ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` stop at 65,535 (Row and band rules above). The comparison finds the 32 counter registers changed and nothing else. The dropped counter's incrementer already has a prefix term that leaves out the enable, so its patch is two gates, a NAND of that term and bit 15 and an AND with the old enable, on two spares of group 13 in the compensator's region, 215 um and 218 um from the farthest pin they join. The discarded counter's enable enters its carry chain at bit 4, so every prefix term above bit 3 carries the enable and can't be reused without a loop. Its saturation needs an AND of 13 existing nets (the prefix of bits 0 to 3 and bits 4 to 15), 14 two-input gates with the enable's complement for the loads behind an inverter, and no free spare gate lies within 250 um of all the pins it joins (groups 13 and 45 together hold 12 two-input gates). It is therefore made of seven new cells (three NAND3, a NAND4, an OR4, an AND2 and a NAND2) on the sites of seven ``sg13g2_fill_8`` cells beside the counter, with the rest of each site refilled. No start cell is moved, resized or removed, but the base layers change, so release 1.2 is not a metal-only change.
+Release 1.2 makes ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` stop at 65,535 (Row and band rules above). The comparison finds the 32 counter registers changed and nothing else. The dropped counter's incrementer already has a prefix term that leaves out the enable, so its patch is two gates, a NAND of that term and bit 15 and an AND with the old enable, on two spares of group 13 in the compensator's region, 215 um and 218 um from the farthest pin they join. The discarded counter's enable enters its carry chain at bit 4, so every prefix term above bit 3 carries the enable and can't be reused without a loop. Its saturation needs an AND of 13 existing nets (the prefix of bits 0 to 3 and bits 4 to 15), 14 two-input gates with the enable's complement for the loads behind an inverter, and no free spare gate lies within 250 um of all the 20 pins it would join, the nearest at 393 um (groups 13 and 45 together hold 12 two-input gates). It is therefore made of seven new cells (three NAND3, a NAND4, an OR4, an AND2 and a NAND2) on the sites of seven ``sg13g2_fill_8`` cells beside the counter, with the rest of each site refilled. No start cell is moved, resized or removed, but the base layers change, so release 1.2 is not a metal-only change.
 
 RTL freeze
 ----------

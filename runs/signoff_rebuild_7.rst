@@ -67,4 +67,18 @@ The four-state reset simulation ran on the RTL with the patched input unit. The 
 Release runs
 ------------
 
-RELEASE_RUNS
+``signoff run --release`` on the same build, after the run above, at commit 8a83478 (which adds the run's ``runs/signoff.csv``), both configurations side by side (22 minutes)::
+
+    PASS  drc          3 of 3 items passed, 805 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pdaf_top: 31 passed; not applicable: frozen, rebuilt, levels
+
+    FAIL  frozen       5 of 6 items passed, 218 s
+            fail base_layers: 24 changes: FILLER_183_1509 (sg13g2_fill_8 gone from 734.4 703.08 MX), ...
+    FAIL  goals        9 of 10 items passed, 0 s
+            fail cells_added: 7 (at most 0) [open: seven new cells for the ROWS_DISCARDED change, ...]
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL pdaf_top_saturate (not signed off): 30 passed; failed: frozen, goals; not applicable: rebuilt, levels
+
+The release bars allow nothing open, so release 1.2's two pending rows fail there; every other check, the lock and record checks among them, passed. ``make views eco-views`` then found release 1.1's views up to date and wrote release 1.2's again, because the variant's views had no content hash until commit b5d9c61; at b5d9c61 a second ``make views eco-views`` found both sets up to date.

@@ -16,7 +16,7 @@ Release 1.2 makes the two input counters, `ROWS_DROPPED` and `ROWS_DISCARDED`, s
 
 The changed area of release 1.2 in the run of record (`make eco-image`, `flow/change_image.tcl`): the two used spare cells of group 13 near the bottom, the seven new cells beside the discarded counter on the left, and the new nets between them highlighted, over the placed cells; the long net runs to the dropped counter's bits.
 
-Release 1.2 stands at commit **8a83478**, the first commit that holds the run of record's `runs/signoff.csv`, but it is not a signed-off release while the two rows of `signoff/pending` stay open. The run of record **`signoff_rebuild_7`** built commit 35902db, which has the same build inputs (runs/signoff_rebuild_7.rst). A fresh clone of 8d529a8 with the lock folder beside it and an empty `build/` ran `make model-test bench finish views`, moved to 35902db (no stage input changed, so no stage was redone) and ran `make signoff SIGNOFF_FLAGS=--record`, 94 minutes in all. Release 1.1's configuration ended **SIGNOFF PASS** (30 passed, the lock check among them) with every figure of `signoff_rebuild_6`, and release 1.2's **SIGNOFF OPEN** (29 passed, the lock check among them; open: `frozen` on the base layers and `goals` on cells_added, both in `signoff/pending`); every own check passed on both databases. RELEASE_SENTENCE To rebuild both releases, check out 8a83478 or a later commit with the same build inputs and run `make signoff` with `build/` empty.
+Release 1.2 stands at commit **8a83478**, the first commit that holds the run of record's `runs/signoff.csv`, but it is not a signed-off release while the two rows of `signoff/pending` stay open. The run of record **`signoff_rebuild_7`** built commit 35902db, which has the same build inputs (runs/signoff_rebuild_7.rst). A fresh clone of 8d529a8 with the lock folder beside it and an empty `build/` ran `make model-test bench finish views`, moved to 35902db (no stage input changed, so no stage was redone) and ran `make signoff SIGNOFF_FLAGS=--record`, 94 minutes in all. Release 1.1's configuration ended **SIGNOFF PASS** (30 passed, the lock check among them) with every figure of `signoff_rebuild_6`, and release 1.2's **SIGNOFF OPEN** (29 passed, the lock check among them; open: `frozen` on the base layers and `goals` on cells_added, both in `signoff/pending`); every own check passed on both databases. `signoff run --release` on the same build passed release 1.1 (**SIGNOFF PASS**, 31 passed, record 18 of 18) and failed release 1.2 on its two open rows alone (30 passed, record 18 of 18), and both sets of views were up to date. To rebuild both releases, check out 8a83478 or a later commit and run `make signoff` with `build/` empty. Later commits change no stage's output: 3619e83 changes only the comparison's self-test branch, which reruns the comparison to the same patch, and b5d9c61 the views' make rules.
 
 ### Masks that change
 
@@ -44,7 +44,7 @@ Each figure is from `signoff_rebuild_7`, on release 1.2's database; runs/release
 
 ## Release 1.1
 
-Release 1.1 is commit **13df518**, the first commit that rebuilds to SIGNOFF PASS. Its run of record **`signoff_rebuild_6`** built commit c6ee5c0: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with the lock folder beside it and an empty `build/`, which built the design from RTL to GDS, wrote the hand-off views, ran every own check and the whole `signoff run`, and ended with **SIGNOFF PASS** (30 passed, the lock check among them; not applicable: frozen, rebuilt, levels, record) and every own check passing, in 102 minutes (runs/signoff_rebuild_6.rst). `signoff run signoff/pdaf_top.toml --release` on the same build then passed as well (**SIGNOFF PASS**, 31 passed, the record check 18 of 18 against the `runs/signoff.csv` that the run of record had written). c6ee5c0 itself carries release 1.0's `runs/signoff.csv`, so a rebuild of it fails the record check; 13df518 adds the run's own `runs/signoff.csv`, and no file that the build reads changed between them apart from the picture script. To rebuild release 1.1 alone, check out 13df518 and run `make signoff` with `build/` empty; on later commits `make signoff` builds release 1.1's database first and then release 1.2's on it, and `make finish views` stops at release 1.1.
+Release 1.1 is commit **13df518**, the first commit that rebuilds to SIGNOFF PASS. Its run of record **`signoff_rebuild_6`** built commit c6ee5c0: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with the lock folder beside it and an empty `build/`, which built the design from RTL to GDS, wrote the hand-off views, ran every own check and the whole `signoff run`, and ended with **SIGNOFF PASS** (30 passed, the lock check among them; not applicable: frozen, rebuilt, levels, record) and every own check passing, in 102 minutes (runs/signoff_rebuild_6.rst). `signoff run signoff/pdaf_top.toml --release` on the same build then passed as well (**SIGNOFF PASS**, 31 passed, the record check 18 of 18 against the `runs/signoff.csv` that the run of record had written). c6ee5c0 itself carries release 1.0's `runs/signoff.csv`, so a rebuild of it fails the record check; 13df518 adds the run's own `runs/signoff.csv`, and no file that the build reads changed between them apart from the picture script. The run of record of release 1.2, `signoff_rebuild_7`, rebuilt release 1.1's database byte for byte (the same DEF) and passed its sign-off and release run again. To rebuild release 1.1 alone, check out 13df518 and run `make signoff` with `build/` empty; on later commits `make signoff` builds release 1.1's database first and then release 1.2's on it, and `make finish views` stops at release 1.1.
 
 ## Release 1.1 targets and results
 
