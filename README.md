@@ -118,6 +118,7 @@ Known weaknesses, each written down where it is argued:
 
 - **Release 1.2 touches many masks**: the base layers at seven sites, and Metal1 to TopMetal1 with their vias, because each net whose pins change is rerouted whole (runs/release_1_2_change.rst).
 - **The change's comparison is simulation**: `scripts/eco_compare.py` finds the changed registers and checks its patches on random and targeted vectors, which is evidence only; sign-off's equiv and rtl checks prove the result. It handles register next states alone, patches of one or two spare gates or an enable ANDed with the complement of a cube, and maps only two-gate patches onto spares (a cube goes to new cells, or fails the stage when new cells are not allowed).
+- **The spares check does not check the tie nets' dont_touch**, only the spare cells'; the change stage puts it back on the tie nets that gave up pins, which a query of release 1.2's database showed for the two tie nets of group 13, but no check of the project looks.
 - **The change's own timing table** (`scripts/change_timing.sh`) rests on the flow's extraction; sign-off's figures on its own extraction are in the run of record.
 
 - **Mutant 107** of the mutants check, `u_accumulate.u_req_sync.stage2 is never reset` (rtl/pdaf_sync.sv:14), survives (19 of 20 control mutants caught in signoff_rebuild_6). Every clock runs through a reset of the specified minimum length, so the second synchroniser stage reads 0 long before the release with or without its own reset, and no port differs; only a reset between two edges of a stopped clock in `test_mode`, for which the specification defines no behaviour, could show it. The argument is in doc/design_review.rst (Known weaknesses).
