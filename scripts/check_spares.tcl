@@ -62,6 +62,7 @@ proc port_driven {net} {
 }
 
 set spare_count 0
+set tie_nets 0
 set group_sites [dict create]
 dict for {group members} $groups {
   regexp "^g\\d+_($region_pattern)\$" $group -> region
@@ -97,6 +98,12 @@ dict for {group members} $groups {
       fail "$group: [$inst getName] is not placed"
     }
     set tie [regexp {^sg13g2_tie(lo|hi)$} $master -> level]
+    if {[regexp {_(tie(lo|hi))_\d+$} [$inst getName] -> named] && $master ne "sg13g2_$named"} {
+      fail "$group: [$inst getName] is a $master"
+    }
+
+    # Spare flops stay touchable, since a dont_touch flop stops the clock tree
+    # builder.
     if {![string match sg13g2_*df* $master] && !$spare_used && ![$inst isDoNotTouch]} {
       fail "$group: [$inst getName] ($master) is not dont_touch"
     }
@@ -117,7 +124,13 @@ dict for {group members} $groups {
           if {[llength $used] == 0} {
             fail "$group: [$inst getName] drives nothing"
           }
-        } elseif {[llength [$net getITerms]] - 1 > $spare_tie_fanout} {
+          continue
+        }
+        incr tie_nets
+        if {![$net isDoNotTouch]} {
+          fail "$group: tie net [$net getName] is not dont_touch"
+        }
+        if {[llength [$net getITerms]] - 1 > $spare_tie_fanout} {
           fail "$group: [$inst getName] drives [expr {[llength [$net getITerms]] - 1}] pins"
         }
         continue
@@ -178,6 +191,10 @@ dict for {group members} $groups {
   }
   dict set group_sites $group [list $region $x $y [llength $members] [llength $used] [expr {$gates - [llength $used]}]]
   incr spare_count [llength $members]
+}
+puts "spares: $tie_nets tie nets checked for dont_touch"
+if {$tie_nets == 0} {
+  fail "no tie net found"
 }
 
 # groups and spares by region, against the region's share of the logic cells
