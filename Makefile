@@ -13,15 +13,15 @@ include flow/backend.mk
 include flow/views.mk
 include flow/change.mk
 
-.PHONY: help test ci model-test bench change-bench change-own-checks change-signoff-run occ-sim occ-netlist-sim occ-timed-sim reset-sim chain-sim early port-slack signoff signoff-run own-checks clean
+.PHONY: help test ci model-test bench change-bench change-own-checks change-signoff-run change-timing-signoff occ-sim occ-netlist-sim occ-timed-sim reset-sim chain-sim early port-slack signoff signoff-run own-checks clean
 
 help:
 	@echo "make test        CI: model, bench and mutants, OCC and reset simulations, flow through global placement, early sign-off"
 	@echo "make bench       signoff run --only lock,design,bench,coverage,mutants"
 	@echo "make flow-place  synthesis to detailed placement (build/flow)"
 	@echo "make finish      clock trees, routing, fill and GDS; make views for the hand-off views"
-	@echo "make eco         release 1.2: the saturating counters on release 1.1's final database (build/saturate)"
-	@echo "make signoff     everything from RTL to GDS for releases 1.1 and 1.2, then signoff and the project's own checks on both"
+	@echo "make eco         release 1.3: the saturating counters as a metal-only change on release 1.1's final database (build/saturate)"
+	@echo "make signoff     everything from RTL to GDS for releases 1.1 and 1.3, then signoff and the project's own checks on both"
 
 # function
 model-test:
@@ -90,7 +90,18 @@ change-own-checks:
 	  $(CHANGE_BUILD)/6_final.odb $(CHANGE_BUILD)/6_final_ $(CHANGE_BUILD)/reports/change_timing.rst || status=1; \
 	exit $$status
 
-# Releases 1.1 and 1.2: every own check and both sign-off runs run; the target
+# The changed paths' slack on sign-off's own extraction of both databases,
+# once both runs have written it
+change-timing-signoff:
+	@rm -rf build/change-timing && mkdir -p build/change-timing/before build/change-timing/after
+	@for corner in slow fast; do \
+	  ln -s $(ROOT)/$(SIGNOFF_OUT)/parasitics/$$corner*.spef build/change-timing/before/$$corner.spef; \
+	  ln -s $(ROOT)/$(CHANGE_OUT)/parasitics/$$corner*.spef build/change-timing/after/$$corner.spef; \
+	done
+	scripts/change_timing.sh $(FLOW_BUILD)/6_final.odb build/change-timing/before/ \
+	  $(CHANGE_BUILD)/6_final.odb build/change-timing/after/ $(CHANGE_BUILD)/reports/change_timing_signoff.rst
+
+# Releases 1.1 and 1.3: every own check and both sign-off runs run; the target
 # fails if any of them fails. build/own-checks.status keeps the exit statuses.
 # The two sign-off runs go side by side with the own checks, each with its log.
 signoff: model-test bench finish views eco eco-views
@@ -101,9 +112,11 @@ signoff: model-test bench finish views eco eco-views
 	$(MAKE) -k --no-print-directory change-own-checks; change_own=$$?; \
 	echo "own checks exit $$own, change own checks exit $$change_own" > build/own-checks.status; \
 	wait $$run_job; run=$$?; wait $$change_job; change_run=$$?; \
+	$(MAKE) --no-print-directory change-timing-signoff; change_timing=$$?; \
+	echo "own checks exit $$own, change own checks exit $$change_own, change timing on sign-off's extraction exit $$change_timing" > build/own-checks.status; \
 	cat build/signoff-run.log build/change-signoff-run.log; \
-	echo "own checks exit $$own, signoff run exit $$run; change own checks exit $$change_own, change signoff run exit $$change_run"; \
-	[ $$own -eq 0 ] && [ $$run -eq 0 ] && [ $$change_own -eq 0 ] && [ $$change_run -eq 0 ]
+	echo "own checks exit $$own, signoff run exit $$run; change own checks exit $$change_own, change signoff run exit $$change_run, change timing on sign-off's extraction exit $$change_timing"; \
+	[ $$own -eq 0 ] && [ $$run -eq 0 ] && [ $$change_own -eq 0 ] && [ $$change_run -eq 0 ] && [ $$change_timing -eq 0 ]
 
 clean:
 	rm -rf build/*

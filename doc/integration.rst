@@ -212,7 +212,7 @@ Views
 
 ``make views`` takes the final database as it stands and writes each view in a separate OpenROAD session, failing on a crash or a timeout. ``make views-check`` then compares the views with the database.
 
-Release 1.2 is handed off in the same way: ``make eco-views`` writes the same set of views from release 1.2's database into ``build/saturate/flow/views``, with its own manifest, and ``make eco-views-check`` checks them. The change adds seven cells and reroutes 32 nets inside the block, beside the input counters. Pins, supply shapes, macros, the outline and the clock tree are those of release 1.1, so the figures on this page hold for both releases, and the top can take release 1.2's views in place of release 1.1's without other changes.
+Release 1.3 is handed off in the same way: ``make eco-views`` writes the same set of views from release 1.3's database into ``build/saturate/flow/views``, with its own manifest, and ``make eco-views-check`` checks them. The change uses 17 spare gates and reroutes 43 nets inside the block, beside the input counters and in spare groups 13, 19 and 45, on Metal1 to Metal3 only. Pins, supply shapes, macros, cells, the outline, the clock tree and every layer from Via3 up are those of release 1.1, so the figures on this page hold for both releases, and the top can take release 1.3's views in place of release 1.1's without other changes. Release 1.2 is superseded and is not built on main.
 
 =================================  ==============================================================================  ========================================
 view                               made by                                                                         left out

@@ -331,15 +331,18 @@ A functional change after release 1.1 is made on release 1.1's final database as
 
 1. ``scripts/eco_compare.py`` simulates the base's final netlist and the patched netlist side by side on the same random values of their common sources (ports, registers by name, macro and clock-gate outputs), with ``test_se`` low. Registers whose next state differs are the changed logic. The vectors where they differ are simulated again with each source of the changed cones flipped in turn, because random vectors seldom hold a wide condition, such as a counter at all ones, together with its near misses.
 2. For each group of changed registers that read each other (a counter's bits), it looks for a net of the base whose loads inside the group's cone can move to a new net. The new net's function is searched first among patches of one or two spare gates on existing nets, and then as the old net ANDed with the complement of a cube of existing nets. Existing nets are reused wherever they carry a term the change needs, such as the incrementer's prefix terms. Each patch is checked on fresh vectors against every endpoint of the design.
-3. ``flow/eco_change.tcl`` maps a group onto spare gates found by name (``spare_g*``) and by distance, each within 250 um of every pin it joins, rewires them in the database and reroutes only the nets whose pins changed. A group whose patch the free spares in reach can't hold is built from new cells on the sites of fill cells beside it, when ``CHANGE_NEW_CELLS`` allows it. Otherwise the stage fails and says how many gates the group needs against the spares in reach.
-4. Release 1.1's finish stage writes the variant's database, netlist, GDS and parasitics into ``build/saturate/flow``, and ``make eco-views`` writes its hand-off views.
+3. ``flow/eco_change.tcl`` takes the budget, the counters' worst setup slack at the slow corner before the change, and ``scripts/eco_map.py`` maps each patch onto free spare gates. The reach is the distance at which one spare AND2 in an enable's path, with its wire out and back and a ``sg13g2_buf_4`` counted where the slew passes 0.6 ns, uses the budget less a margin of 0.5 ns (``flow/settings/change.tcl``). A short patch goes to the group nearest its pins. A cube is built as a tree across up to four of the eight groups nearest it: each leaf group ANDs the literals nearest it, NAND2 and NOR2 alternating with the inversions absorbed, AND2 where the polarity allows, A21OI as a NAND2 and MUX2 as an AND2 with their third input left on its tie, and INV only where a polarity needs it. The root group ends the cube and gates the enable with an AND2, and with a NAND2 for loads that took the enable's complement. Groups are chosen for the tree's longest path first and its total wire next, spare pins that other nets' Metal2 covers across their whole width are not used, and the stage fails with the gates needed against the spares free in reach when no choice holds the patch. New cells are not allowed.
+4. The connections are made in the database and the wires are left alone. ``scripts/eco_wires.py`` prunes, from each net that lost a pin, the branch that led only to that pin, stopping at any shape on a held layer, and writes a scratch DEF. ``flow/eco_route.tcl`` reads it into a scratch session, makes every other net special with its shapes as special wires, and routes only the changed connections on Metal1 to Metal3. A net that gains a pin keeps its wire, and the new pin is routed to a pin placed on the middle of one of the net's own Metal2 or Metal3 segments, with a gap left open in the held segment on each side. A spare tie net that gives up inputs runs its trunk over them, so it is routed again among its remaining pins inside its group. ``scripts/eco_wires.py`` then splices each net's kept wire with its routed branch and fails if the routed wiring reaches a held layer (Via3 and above), and ``flow/eco_wires.tcl`` writes the changed nets' wires into the database element by element and checks that each reaches all its pins.
+5. Release 1.1's finish stage writes the variant's database, netlist, GDS and parasitics into ``build/saturate/flow``, and ``make eco-views`` writes its hand-off views.
 
-Sign-off of the change uses ``signoff/pdaf_top_saturate.toml``, whose ``[frozen]`` table starts from release 1.1's final database and keeps the base layers, placement, ports, pins, outline and clock tree.
+Sign-off of the change uses ``signoff/pdaf_top_saturate.toml``, whose ``[frozen]`` table starts from release 1.1's final database, keeps the base layers, placement, ports, pins, outline and clock tree, and holds Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 (``layers``). Every changed path must keep positive setup at the slow corner and 0.05 ns of hold at the fast corner, on the flow's extraction and on sign-off's (``scripts/change_timing.sh``).
 
-Release 1.2
+Release 1.3
 ~~~~~~~~~~~
 
-Release 1.2 makes ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` stop at 65,535 (Row and band rules above). The comparison finds the 32 counter registers changed and nothing else. The dropped counter's incrementer already has a prefix term that leaves out the enable, so its patch is two gates, a NAND of that term and bit 15 and an AND with the old enable, on two spares of group 13 in the compensator's region, 215 um and 218 um from the farthest pin they join. The discarded counter's enable enters its carry chain at bit 4, so every prefix term above bit 3 carries the enable and can't be reused without a loop. Its saturation needs an AND of 13 existing nets (the prefix of bits 0 to 3 and bits 4 to 15), 14 two-input gates with the enable's complement for the loads behind an inverter, and no free spare gate lies within 250 um of all the 20 pins it would join, the nearest at 393 um (groups 13 and 45 together hold 12 two-input gates). It is therefore made of seven new cells (three NAND3, a NAND4, an OR4, an AND2 and a NAND2) on the sites of seven ``sg13g2_fill_8`` cells beside the counter, with the rest of each site refilled. No start cell is moved, resized or removed, but the base layers change, so release 1.2 is not a metal-only change.
+Release 1.3 makes ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` stop at 65,535 (Row and band rules above) as a metal-only change. The comparison finds the 32 counter registers changed and nothing else. The dropped counter's incrementer already has a prefix term that leaves out the enable, so its patch is two gates, a NAND of that term and bit 15 and an AND with the old enable, kept in group 13 as in release 1.2. The discarded counter's enable enters its carry chain at bit 4, so every prefix term above bit 3 carries the enable and can't be reused without a loop. Its saturation is the enable ANDed with the complement of an AND of 13 existing nets (the prefix of bits 0 to 3 and bits 4 to 15), with the complement of that for the two loads that took the enable through an inverter. It is mapped as a tree of 15 spare gates in groups 45, 19 and 13, as runs/release_1_3_change.rst lists.
+
+Release 1.2 (superseded) made the discarded counter's change of seven new cells on fill sites, because its stage took a spare only within a fixed 250 um and mapped only one- and two-gate patches onto spares. It rebuilds from its own commit and is not built on main.
 
 RTL freeze
 ----------

@@ -1,5 +1,6 @@
-# Release 1.2: the saturating input counters, made on release 1.1's final database.
-# Included after backend.mk and views.mk, whose rules build release 1.1.
+# Release 1.3: the saturating input counters as a metal-only change on release
+# 1.1's final database. Included after backend.mk and views.mk, whose rules
+# build release 1.1.
 
 BASE_BUILD := $(BACKEND_BUILD)
 CHANGE_NAME := saturate
@@ -10,9 +11,10 @@ CHANGE_PATCHES := $(FLOW_ROOT)/eco/rtl.patch $(FLOW_ROOT)/eco/tb.patch $(FLOW_RO
 CHANGE_RTL = $(addprefix $(CHANGE_SRC)/rtl/,$(notdir $(FLOW_RTL)))
 CHANGE_ORFS = $(CHANGE_DIR)/orfs/results/ihp-sg13g2/pdaf_top/base
 
-# The spare cells in reach can't hold the discarded counter's change, so new
-# cells on fill sites are allowed (doc/specification.rst, Release 1.2).
-CHANGE_NEW_CELLS ?= 1
+# Masks the change must leave as they are
+CHANGE_HELD_LAYERS := Metal4 Metal5 TopMetal1 TopMetal2
+CHANGE_WIRES = python3 $(FLOW_ROOT)/scripts/eco_wires.py
+CHANGE_LEF = $(IHP_TECH_LEF)
 
 .PHONY: change-src change-synth eco-views eco-views-check eco-image
 
@@ -62,9 +64,13 @@ $(CHANGE_DIR)/eco_patch.json: $(CHANGE_DIR)/hash/patch
 	  || { grep -v "^  reg" $(CHANGE_DIR)/logs/compare.log | tail -n 20; exit 1; }
 	@tail -n 1 $(CHANGE_DIR)/logs/compare.log
 
-# the change on the database, then release 1.1's finish stage into the variant's folder
-change_inputs = $(BASE_BUILD)/6_final.odb $(CHANGE_DIR)/eco_patch.json $(BACKEND_SESSION) \
-  $(BACKEND_DIR)/eco_change.tcl $(BACKEND_DIR)/route_check.tcl $(BACKEND_DIR)/settings/eco.tcl
+# The change on the database: spares mapped and connected, the changed
+# connections routed in a scratch session with every other wire held, and the
+# wires spliced back. Then release 1.1's finish stage into the variant's folder.
+change_inputs = $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/6_final_slow.spef $(CHANGE_DIR)/eco_patch.json \
+  $(BACKEND_SESSION) $(BACKEND_DIR)/eco_change.tcl $(BACKEND_DIR)/eco_route.tcl $(BACKEND_DIR)/eco_wires.tcl \
+  $(BACKEND_DIR)/route_check.tcl $(BACKEND_DIR)/settings/change.tcl $(FLOW_ROOT)/scripts/eco_map.py \
+  $(FLOW_ROOT)/scripts/eco_wires.py
 $(CHANGE_DIR)/hash/change: $(CHANGE_DIR)/eco_patch.json flow-force
 	@mkdir -p $(CHANGE_BUILD)/hash
 	$(call flow_hash,$(change_inputs))
@@ -74,8 +80,23 @@ $(CHANGE_DIR)/hash/change: $(CHANGE_DIR)/eco_patch.json flow-force
 ifneq ($(abspath $(BACKEND_BUILD)),$(abspath $(CHANGE_BUILD)))
 $(CHANGE_BUILD)/11_change.odb $(CHANGE_BUILD)/6_final.odb: private BACKEND_BUILD = $(CHANGE_BUILD)
 $(CHANGE_BUILD)/11_change.odb: $(CHANGE_DIR)/hash/change
+	@rm -rf $(CHANGE_BUILD)/change
 	$(call backend_stage,eco_change,$(BASE_BUILD)/6_final.odb,PDAF_ECO_PATCH=$(CHANGE_DIR)/eco_patch.json \
-	  PDAF_ECO_NEW_CELLS=$(CHANGE_NEW_CELLS))
+	  PDAF_BASE_SPEF=$(BASE_BUILD)/6_final_slow.spef)
+	@$(CHANGE_WIRES) prune --def-in $(CHANGE_BUILD)/change/edit.def --def-out $(CHANGE_BUILD)/change/scratch.def \
+	  --lef $(CHANGE_LEF) --connections $(CHANGE_BUILD)/change/connections.tsv \
+	  --pin-shapes $(CHANGE_BUILD)/change/pin_shapes.tsv --held $(CHANGE_HELD_LAYERS) \
+	  --out-dir $(CHANGE_BUILD)/change > $(CHANGE_BUILD)/logs/eco_prune.log 2>&1 \
+	  || { cat $(CHANGE_BUILD)/logs/eco_prune.log; exit 1; }
+	@tail -n 1 $(CHANGE_BUILD)/logs/eco_prune.log
+	$(call backend_stage,eco_route,none,PDAF_CHANGE_DIR=$(CHANGE_BUILD)/change)
+	@$(CHANGE_WIRES) splice --routed-def $(CHANGE_BUILD)/change/routed.def \
+	  --scratch-def $(CHANGE_BUILD)/change/scratch.def --lef $(CHANGE_LEF) \
+	  --connections $(CHANGE_BUILD)/change/connections.tsv --pruned-dir $(CHANGE_BUILD)/change \
+	  --held $(CHANGE_HELD_LAYERS) --out $(CHANGE_BUILD)/change/wires.txt > $(CHANGE_BUILD)/logs/eco_splice.log 2>&1 \
+	  || { cat $(CHANGE_BUILD)/logs/eco_splice.log; exit 1; }
+	@cat $(CHANGE_BUILD)/logs/eco_splice.log
+	$(call backend_stage,eco_wires,none)
 
 change_finish_inputs = $(CHANGE_BUILD)/11_change.odb $(BACKEND_SESSION) $(BACKEND_DIR)/finish.tcl \
   $(BACKEND_DIR)/gds_pins.py
@@ -99,5 +120,6 @@ eco-views-check:
 eco-image:
 	@mkdir -p $(CHANGE_BUILD)/reports $(CHANGE_BUILD)/logs
 	@cd $(FLOW_ROOT) && PDAF_DB=$(CHANGE_BUILD)/6_final.odb PDAF_IMAGE=$(CHANGE_BUILD)/reports/change.png \
+	  PDAF_CHANGE_DIR=$(CHANGE_BUILD)/change \
 	  QT_QPA_PLATFORM=offscreen timeout 10m $(OPENROAD_EXE) -no_init -no_splash -exit $(BACKEND_DIR)/change_image.tcl \
 	  > $(CHANGE_BUILD)/logs/change_image.log 2>&1 || { tail -n 20 $(CHANGE_BUILD)/logs/change_image.log; exit 1; }

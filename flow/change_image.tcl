@@ -1,29 +1,56 @@
-# Picture of the changed area of release 1.2: the used spare cells in yellow,
-# the new cells in red and the new nets in cyan over the placed cells.
+# Picture of the changed area: the used spare cells, the unused spares of the
+# groups that served, the new nets and the nets that gained a branch, each in
+# a highlight colour of its own over the placed cells.
 set database [expr {[info exists ::env(PDAF_DB)] ? $::env(PDAF_DB) : "build/saturate/flow/6_final.odb"}]
 set image [expr {[info exists ::env(PDAF_IMAGE)] ? $::env(PDAF_IMAGE) : "build/saturate/flow/reports/change.png"}]
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# used spares and new cells, and a frame around them
+# used spares, the rest of their groups, and a frame around them
 set used {}
-set added {}
+set groups {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match spare_g* $name] && ![string match *_tie* $name]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         lappend used $name
+        regexp {^(spare_g\d+_)} $name -> prefix
+        lappend groups $prefix
       }
     }
-  } elseif {[string match eco_sat_cell_* $name]} {
-    lappend added $name
   }
 }
-if {[llength $used] + [llength $added] == 0} {
-  error "change image: no used spare and no new cell in $database"
+if {[llength $used] == 0} {
+  error "change image: no used spare in $database"
 }
+set unused {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach prefix [lsort -unique $groups] {
+    if {[string match $prefix* $name] && $name ni $used} {
+      lappend unused $name
+    }
+  }
+}
+set added {}
+
+# nets that gained a branch, from the change's connections
+set branched {}
+set connections [expr {[info exists ::env(PDAF_CHANGE_DIR)] ? "$::env(PDAF_CHANGE_DIR)/connections.tsv" : ""}]
+if {$connections ne "" && [file exists $connections]} {
+  set channel [open $connections]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    lassign [split $line "\t"] net change - - new
+    if {$change eq "gained" && !$new && ![string match spare_g* $net]} {
+      lappend branched $net
+    }
+  }
+  close $channel
+}
+set branched [lsort -unique $branched]
 set xs {}
 set ys {}
 foreach name [concat $used $added] {
@@ -36,7 +63,7 @@ set frame [list [expr {([tcl::mathfunc::min {*}$xs] - $margin) / double($dbu)}] 
   [expr {([tcl::mathfunc::min {*}$ys] - $margin) / double($dbu)}] \
   [expr {([tcl::mathfunc::max {*}$xs] + $margin) / double($dbu)}] \
   [expr {([tcl::mathfunc::max {*}$ys] + $margin) / double($dbu)}]]
-puts "change image: used spares $used, new cells $added, frame $frame um"
+puts "change image: used spares $used, [llength $unused] unused in their groups, [llength $branched] nets with a branch, frame $frame um"
 
 gui::show [join [list \
   {gui::set_display_controls "Shape Types/Routing/*" visible false} \
@@ -45,7 +72,8 @@ gui::show [join [list \
   {gui::set_display_controls "Nets/Ground" visible false} \
   {gui::set_display_controls "Misc/Detailed view" visible true} \
   "select -type Inst -name {[join $used { }]} -highlight 1" \
-  "select -type Inst -name eco_sat_cell_* -highlight 0" \
+  "select -type Inst -name {[join $unused { }]} -highlight 3" \
   "select -type Net -name eco_sat_* -highlight 5" \
+  {*}[lmap net $branched {string cat "select -type Net -name {$net} -highlight 2"}] \
   "gui::zoom_to $frame" \
   "save_image -width 640 -area {$frame} $image"] "; "] false

@@ -1,31 +1,40 @@
-# Functional change on release 1.1's final database, from the patch that
-# scripts/eco_compare.py found. A group's gates go onto spare cells within reach
-# where the spares can hold them; otherwise, if new cells are allowed, onto fill
-# sites beside the group, and the stage fails if not. Only nets whose pins
-# changed are rerouted; every other wire stays as the router leaves it.
+# Functional change on release 1.1's final database: map the patch that
+# scripts/eco_compare.py found onto spare gates (scripts/eco_map.py) and make
+# the connections. Wires are left as they are; flow/eco_route.tcl and
+# flow/eco_wires.tcl route only the changed connections.
 
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] route_check.tcl]
-source [file join [file dirname [info script]] settings eco.tcl]
+source [file join [file dirname [info script]] settings change.tcl]
 package require json
 
 set input_db [stage_env PDAF_IN_DB build/flow/6_final.odb]
 set output_dir [file normalize [stage_env PDAF_OUT_DIR build/saturate/flow]]
 set patch_file [stage_env PDAF_ECO_PATCH build/saturate/eco_patch.json]
-set new_cells_allowed [stage_env PDAF_ECO_NEW_CELLS 0]
-set reach 250.0
-file mkdir $output_dir/reports
+set base_spef [stage_env PDAF_BASE_SPEF [file rootname $input_db]_slow.spef]
+file mkdir $output_dir/reports $output_dir/change
 
-load_stage $input_db {slow fast}
+load_stage $input_db slow
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-# The routed database's guides reach TopMetal1, so a lower top layer for the
-# rerouted nets stops the router (DRT-0155).
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
 
 set channel [open $patch_file]
 set patch [json::json2dict [read $channel]]
 close $channel
+
+# Budget: the counters' worst setup slack before the change
+read_spef $base_spef
+set ::clock_tree_built 1
+read_mode_sdc func
+set_propagated_clock [all_clocks]
+set counter_pins [get_pins -quiet {u_input.rows_dropped[*]$_DFFE_PN0P_/D u_input.rows_discarded[*]$_DFFE_PN0P_/D}]
+if {[llength $counter_pins] != 32} {
+  error "eco: [llength $counter_pins] counter D pins, not 32"
+}
+set budget_path [lindex [find_timing_paths -to $counter_pins -path_delay max -group_path_count 1] 0]
+set budget_slack [sta::time_sta_ui [$budget_path slack]]
+puts [format "eco: counters' worst setup slack before the change %.3f ns (slow, func), to %s" \
+  $budget_slack [get_full_name [$budget_path pin]]]
 
 # Names in the netlist are plain; the database escapes bus brackets.
 proc find_net {name} {
@@ -56,10 +65,6 @@ proc center {inst} {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
 proc driver_inst {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -69,479 +74,410 @@ proc driver_inst {net} {
   return ""
 }
 
-# A literal '!net' is the input of the inverter that drives net, where there is one.
+# Where a net can take a branch: the middles of its Metal2 and Metal3
+# segments of 2 um and more, as flow/eco_route.tcl chooses them
+set net_pins [dict create]
+proc net_place {net} {
+  set driver [driver_inst $net]
+  if {$driver eq ""} {
+    error "eco: net [$net getName] has no driver"
+  }
+  set points {}
+  if {[$net getWire] ne "NULL"} {
+    lassign $::wire_walker iterator path path_shape
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni {Metal2 Metal3}} {
+          continue
+        }
+        if {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) >= 2000} {
+          lappend points [list [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $::dbu}] \
+            [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $::dbu}]]
+        }
+      }
+    }
+  }
+  if {[llength $points] == 0} {
+    lappend points [center $driver]
+  }
+  dict set ::net_pins [$net getName] $points
+  return [center $driver]
+}
+
+# A literal '!net' is the input of the inverter that drives net.
 proc literal_net {literal} {
   if {[string index $literal 0] ne "!"} {
-    return [list [find_net $literal] 0]
+    return [find_net $literal]
   }
   set net [find_net [string range $literal 1 end]]
   set driver [driver_inst $net]
-  if {$driver ne "" && [string match sg13g2_inv_* [[$driver getMaster] getName]]} {
-    return [list [[$driver findITerm A] getNet] 0]
+  if {$driver eq "" || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+    error "eco: literal $literal has no inverter to take its input from"
   }
-  return [list $net 1]
+  return [[$driver findITerm A] getNet]
 }
 
-# Spare gates by kind: master, input pins, output pin
-set spare_kinds {
-  nand2 {sg13g2_nand2_2 {A B} Y}
-  nor2  {sg13g2_nor2_2 {A B} Y}
-  and2  {sg13g2_and2_2 {A B} X}
-  xor2  {sg13g2_xor2_1 {A B} X}
-  inv   {sg13g2_inv_2 {A} Y}
-  buf   {sg13g2_buf_4 {A} X}
-  a21oi {sg13g2_a21oi_2 {A1 A2 B1} Y}
+# Situation for the mapper
+set positions [dict create]
+set patches {}
+set index 0
+foreach group [dict get $patch patches] {
+  set gates [dict get $group gates]
+  set moved {}
+  foreach load [dict get $group moved] {
+    lassign $load inst_name pin inverted
+    set inst [find_inst $inst_name]
+    dict set positions "[$inst getName]/$pin" [center $inst]
+    lappend moved [dict create inst [$inst getName] pin $pin inverted [expr {$inverted ? "true" : "false"}]]
+  }
+  set name "patch $index ([lindex [dict get $group group] 0] and [expr {[llength [dict get $group group]] - 1}] more)"
+  if {[lindex $gates 0 0] eq "andnot"} {
+    set names [lindex $gates 0 1]
+    set enable [find_net [lindex $names 0]]
+    dict set positions [$enable getName] [net_place $enable]
+    set literals {}
+    foreach literal [lrange $names 1 end] {
+      set net [literal_net $literal]
+      dict set positions [$net getName] [net_place $net]
+      lappend literals [$net getName]
+    }
+    lappend patches [dict create kind cube name $name enable [$enable getName] literals $literals moved $moved]
+  } else {
+    set steps {}
+    foreach gate $gates {
+      lassign $gate kind inputs label
+      set use [dict get {nand2 nand and2 and nor2 nor inv inv} $kind]
+      set nets {}
+      foreach input $inputs {
+        if {$input eq "t0"} {
+          lappend nets t0
+        } else {
+          set net [literal_net $input]
+          dict set positions [$net getName] [net_place $net]
+          lappend nets [$net getName]
+        }
+      }
+      lappend steps [dict create use $use inputs $nets name $label]
+    }
+    lappend patches [dict create kind gates name $name gates $steps moved $moved]
+  }
+  incr index
 }
 
-# Spare gates whose output is still open, by master
-proc free_spares {} {
-  set free [dict create]
-  foreach inst [$::block getInsts] {
-    if {![string match spare_g* [$inst getName]]} {
+# Free spares: output open
+set spares {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_g(\d+)_[a-z_]+_\d+$} [$inst getName] -> group] || [string match *_tie* [$inst getName]]} {
+    continue
+  }
+  set open 1
+  set ties [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      set open 0
+    }
+    if {[$iterm isInputSignal] && $net ne "NULL"} {
+      dict set ties [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  if {$open} {
+    lappend spares [dict create name [$inst getName] master [[$inst getMaster] getName] \
+      group [scan $group %d] pos [center $inst] ties $ties]
+  }
+}
+puts "eco: [llength $spares] free spare cells"
+
+# Spare pins that other nets' Metal2 covers across their whole width can't be
+# reached without moving those nets. Tie nets don't count, since the change
+# routes them again.
+set pin_boxes [dict create]
+set group_boxes [dict create]
+foreach spare $spares {
+  set inst [find_inst [dict get $spare name]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
       continue
     }
-    set open 1
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set open 0
+    set pin_box ""
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      if {$pin_box eq ""} {
+        set pin_box $box
+      } else {
+        set pin_box [list [expr {min([lindex $pin_box 0], [lindex $box 0])}] [expr {min([lindex $pin_box 1], [lindex $box 1])}] \
+          [expr {max([lindex $pin_box 2], [lindex $box 2])}] [expr {max([lindex $pin_box 3], [lindex $box 3])}]]
       }
     }
-    if {$open} {
-      dict lappend free [[$inst getMaster] getName] $inst
+    set group [dict get $spare group]
+    dict lappend pin_boxes $group [list [dict get $spare name] [[$iterm getMTerm] getName] $pin_box]
+    if {[dict exists $group_boxes $group]} {
+      lassign [dict get $group_boxes $group] x0 y0 x1 y1
+      dict set group_boxes $group [list [expr {min($x0, [lindex $pin_box 0])}] [expr {min($y0, [lindex $pin_box 1])}] \
+        [expr {max($x1, [lindex $pin_box 2])}] [expr {max($y1, [lindex $pin_box 3])}]]
+    } else {
+      dict set group_boxes $group $pin_box
     }
   }
-  return $free
 }
-
-# Nearest free spare of a master within reach of every point given
-proc nearest_spare {master points} {
-  global free reach
-  set best ""
-  set best_distance 0
-  foreach inst [expr {[dict exists $free $master] ? [dict get $free $master] : {}}] {
-    set place [center $inst]
-    set far 0
-    foreach point $points {
-      set far [expr {max($far, [distance $place $point])}]
-    }
-    if {$far <= $reach && ($best eq "" || $far < $best_distance)} {
-      set best $inst
-      set best_distance $far
+# x spans of foreign Metal2 over each pin, widened by a via's half width and the spacing
+set covers [dict create]
+set clearance 310
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [string match spare_g*_tie*_net [$net getName]]} {
+    continue
+  }
+  set wire_box ""
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$wire_box eq ""} {
+      set wire_box $corners
+    } else {
+      set wire_box [list [expr {min([lindex $wire_box 0], [lindex $corners 0])}] [expr {min([lindex $wire_box 1], [lindex $corners 1])}] \
+        [expr {max([lindex $wire_box 2], [lindex $corners 2])}] [expr {max([lindex $wire_box 3], [lindex $corners 3])}]]
     }
   }
-  return [list $best $best_distance]
-}
-
-# Two-input gates that a group's patch needs, as scripts/eco_compare.py counts them
-proc patch_cost {gates} {
-  set cost 0
-  foreach gate $gates {
-    set kind [lindex $gate 0]
-    if {$kind eq "andnot"} {
-      incr cost [expr {[llength [lindex $gate 1]] - 1}]
-    } elseif {$kind ne "wire"} {
-      incr cost
+  if {$wire_box eq ""} {
+    continue
+  }
+  lassign $wire_box x0 y0 x1 y1
+  set wire_box [list [expr {$x0 - 20000}] [expr {$y0 - 20000}] [expr {$x1 + 20000}] [expr {$y1 + 20000}]]
+  dict for {group box} $group_boxes {
+    if {![boxes_touch $box $wire_box]} {
+      continue
+    }
+    array unset parent
+    foreach piece [wire_pieces $wire parent] {
+      lassign $piece layer x0 y0 x1 y1
+      if {$layer ne "Metal2"} {
+        continue
+      }
+      foreach pin [dict get $pin_boxes $group] {
+        lassign $pin name pin_name pin_box
+        if {[boxes_touch $pin_box [list $x0 $y0 $x1 $y1]]} {
+          if {[[[find_inst $name] findITerm $pin_name] getNet] ne $net} {
+            dict lappend covers "$name/$pin_name" [list [expr {$x0 - $clearance}] [expr {$x1 + $clearance}]]
+          }
+        }
+      }
     }
   }
-  return $cost
+}
+set blocked [dict create]
+dict for {group pins} $pin_boxes {
+  foreach pin $pins {
+    lassign $pin name pin_name pin_box
+    set key "$name/$pin_name"
+    if {![dict exists $covers $key]} {
+      continue
+    }
+    set reached [lindex $pin_box 0]
+    foreach span [lsort -integer -index 0 [dict get $covers $key]] {
+      lassign $span low high
+      if {$low <= $reached} {
+        set reached [expr {max($reached, $high)}]
+      }
+    }
+    if {$reached >= [lindex $pin_box 2]} {
+      dict set blocked $key 1
+    }
+  }
+}
+puts "eco: [dict size $covers] spare pins under another net's Metal2, [dict size $blocked] of them across their whole width"
+set spares [lmap spare $spares {
+  set pins {}
+  dict for {key net} $blocked {
+    if {[string match "[dict get $spare name]/*" $key]} {
+      lappend pins [lindex [split $key /] end]
+    }
+  }
+  dict set spare blocked $pins
+}]
+
+# JSON by hand: the dicts above hold lists, numbers and names only
+proc to_json {value {kind auto}} {
+  switch $kind {
+    string { return "\"[string map {\\ \\\\ \" \\\"} $value]\"" }
+    number { return $value }
+    point { return "\[[lindex $value 0], [lindex $value 1]\]" }
+  }
+  error "to_json: $kind"
 }
 
-set touched [dict create]
-proc touch {net} {
-  dict set ::touched [$net getName] $net
+proc patch_json {patch} {
+  set fields {}
+  dict for {key value} $patch {
+    switch $key {
+      kind - name - enable { lappend fields "\"$key\": [to_json $value string]" }
+      literals { lappend fields "\"$key\": \[[join [lmap v $value {to_json $v string}] {, }]\]" }
+      moved {
+        set rows {}
+        foreach load $value {
+          lappend rows "{\"inst\": [to_json [dict get $load inst] string], \"pin\": [to_json [dict get $load pin] string], \"inverted\": [dict get $load inverted]}"
+        }
+        lappend fields "\"moved\": \[[join $rows {, }]\]"
+      }
+      gates {
+        set rows {}
+        foreach gate $value {
+          set inputs [join [lmap v [dict get $gate inputs] {to_json $v string}] {, }]
+          lappend rows "{\"use\": [to_json [dict get $gate use] string], \"inputs\": \[$inputs\], \"name\": [to_json [dict get $gate name] string]}"
+        }
+        lappend fields "\"gates\": \[[join $rows {, }]\]"
+      }
+    }
+  }
+  return "{[join $fields {, }]}"
 }
 
-set change_log {}
-proc log_gate {inst kind inputs output} {
-  set names [lmap net $inputs {$net getName}]
-  lappend ::change_log [list [$inst getName] [[$inst getMaster] getName] $kind $names [$output getName] \
-    [format %.1f [lindex [center $inst] 0]] [format %.1f [lindex [center $inst] 1]]]
-  puts "eco: [$inst getName] ([[$inst getMaster] getName], $kind) [join $names {, }] -> [$output getName]"
+set situation_file $output_dir/change/situation.json
+set channel [open $situation_file w]
+puts $channel "{\"budget\": {\"slack_ns\": $budget_slack},"
+puts $channel " \"patches\": \[[join [lmap p $patches {patch_json $p}] ",\n  "]\],"
+set rows {}
+dict for {name point} $positions {
+  lappend rows "[to_json $name string]: [to_json $point point]"
+}
+puts $channel " \"positions\": {[join $rows ",\n  "]},"
+set rows {}
+dict for {name points} $net_pins {
+  lappend rows "[to_json $name string]: \[[join [lmap point $points {to_json $point point}] {, }]\]"
+}
+puts $channel " \"net_pins\": {[join $rows ",\n  "]},"
+set rows {}
+foreach spare $spares {
+  set ties {}
+  dict for {pin net} [dict get $spare ties] {
+    lappend ties "[to_json $pin string]: [to_json $net string]"
+  }
+  set blocked_pins [join [lmap pin [dict get $spare blocked] {to_json $pin string}] {, }]
+  lappend rows "{\"name\": [to_json [dict get $spare name] string], \"master\": [to_json [dict get $spare master] string], \"group\": [dict get $spare group], \"pos\": [to_json [dict get $spare pos] point], \"ties\": {[join $ties {, }]}, \"blocked\": \[$blocked_pins\]}"
+}
+puts $channel " \"spares\": \[[join $rows ",\n  "]\]}"
+close $channel
+
+# Mapping
+set plan_file $output_dir/change/plan.json
+if {[catch {exec python3 [file join [file dirname [info script]] .. scripts eco_map.py] \
+    --situation $situation_file --liberty [lindex [corner_libraries slow] 0] \
+    --margin $change_setup_margin --slew-limit $change_slew_limit \
+    --candidates $change_candidate_groups --out $plan_file 2>@1} output]} {
+  puts $output
+  puts "eco: FAIL the patch can't be mapped onto spare gates"
+  exit 1
+}
+puts $output
+set channel [open $plan_file]
+set plan [json::json2dict [read $channel]]
+close $channel
+
+# Connections. Spares, their tie nets and the moved loads' nets keep their
+# wires here; the routing stages take the pins that each net lost or gained.
+set changes [dict create]
+set pin_shapes {}
+proc note_change {net kind iterm} {
+  dict lappend ::changes [$net getName] [list $kind [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  if {$kind eq "lost"} {
+    note_shapes $net lost $iterm
+  }
 }
 
-# An input pin leaves its tie net for a signal. Spares and their tie nets are
-# dont_touch, which the edit has to lift.
-proc connect_input {inst pin net} {
-  $inst setDoNotTouch 0
+proc note_shapes {net kind iterm} {
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    lappend ::pin_shapes [join [list [$net getName] $kind [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] "\t"]
+  }
+}
+
+proc reconnect {inst pin net} {
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     set kept [$old isDoNotTouch]
     $old setDoNotTouch 0
+    note_change $old lost $iterm
     $iterm disconnect
     $old setDoNotTouch $kept
-    touch $old
   }
   $iterm connect $net
-  touch $net
+  note_change $net gained $iterm
 }
 
-proc new_net {name} {
+set new_nets [dict create]
+proc plan_net {name} {
+  if {[dict exists $::new_nets $name]} {
+    return [dict get $::new_nets $name]
+  }
+  set net [$::block findNet $name]
+  if {$net ne "NULL"} {
+    return $net
+  }
   set net [odb::dbNet_create $::block $name]
   $net setSigType SIGNAL
-  touch $net
+  dict set ::new_nets $name $net
   return $net
 }
 
-# Loads that move to the new net or to its complement
-proc move_loads {moved net net_n} {
-  foreach load $moved {
-    lassign $load inst_name pin inverted
-    set iterm [[find_inst $inst_name] findITerm $pin]
-    set old [$iterm getNet]
-    $iterm disconnect
-    touch $old
-    $iterm connect [expr {$inverted ? $net_n : $net}]
+foreach gate [dict get $plan gates] {
+  set inst [find_inst [dict get $gate spare]]
+  $inst setDoNotTouch 0
+  dict for {pin name} [dict get $gate inputs] {
+    reconnect $inst $pin [plan_net $name]
   }
+  set output [plan_net [dict get $gate output]]
+  [$inst findITerm [dict get $gate out_pin]] connect $output
+  note_change $output gained [$inst findITerm [dict get $gate out_pin]]
+}
+foreach move [dict get $plan moves] {
+  reconnect [find_inst [dict get $move inst]] [dict get $move pin] [plan_net [dict get $move net]]
 }
 
-# Fill cells nearest a point, each given up once
-set fill_taken [dict create]
-proc nearest_fill {point} {
-  global fill_taken
-  set best ""
-  set best_distance 0
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_fill_8" || [dict exists $fill_taken [$inst getName]]} {
-      continue
-    }
-    set d [distance [center $inst] $point]
-    if {$best eq "" || $d < $best_distance} {
-      set best $inst
-      set best_distance $d
-    }
+# Pins that stay on each net that lost one, so that pruning stops at them
+dict for {name rows} $changes {
+  if {[lsearch -index 0 $rows lost] < 0} {
+    continue
   }
-  if {$best eq ""} {
-    error "eco: no fill cell left for a new gate"
-  }
-  dict set fill_taken [$best getName] 1
-  return $best
-}
-
-# A new gate takes a fill_8's site, and smaller fill cells take what it leaves.
-set new_count 0
-set removed_fill {}
-proc place_new {master_name point} {
-  global block new_count removed_fill
-  set db [ord::get_db]
-  set master [$db findMaster $master_name]
-  set fill [nearest_fill $point]
-  lassign [$fill getLocation] x y
-  set orient [$fill getOrient]
-  set site_width [[$fill getMaster] getWidth]
-  lappend removed_fill [$fill getName]
-  odb::dbInst_destroy $fill
-  set inst [odb::dbInst_create $block $master eco_sat_cell_$new_count]
-  incr new_count
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
-  set left [expr {$site_width - [$master getWidth]}]
-  set fx [expr {$x + [$master getWidth]}]
-  foreach filler {sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {
-    set fm [$db findMaster $filler]
-    while {$left >= [$fm getWidth]} {
-      set piece [odb::dbInst_create $block $fm eco_sat_fill_$new_count\_$fx]
-      $piece setOrient $orient
-      $piece setLocation $fx $y
-      $piece setPlacementStatus FIRM
-      set fx [expr {$fx + [$fm getWidth]}]
-      set left [expr {$left - [$fm getWidth]}]
-    }
-  }
-  return $inst
-}
-
-# New cells of a cube patch: NANDs of up to four literals, an OR of the NANDs
-# gives the cube's complement, and an AND (and a NAND for inverted loads) with
-# the enable gives the new enable.
-proc build_new_cube {group_index enable literals point has_inverted} {
-  set inputs {}
-  foreach literal $literals {
-    lassign [literal_net $literal] net inverted
-    if {$inverted} {
-      set inv [place_new sg13g2_inv_1 $point]
-      set out [new_net eco_sat_g${group_index}_not_[llength $inputs]]
-      connect_input $inv A $net
-      [$inv findITerm Y] connect $out
-      log_gate $inv inv [list $net] $out
-      set net $out
-    }
-    lappend inputs $net
-  }
-  set chunks {}
-  set count [llength $inputs]
-  set parts [expr {($count + 3) / 4}]
-  set start 0
-  for {set i 0} {$i < $parts} {incr i} {
-    set size [expr {($count - $start + ($parts - $i) - 1) / ($parts - $i)}]
-    lappend chunks [lrange $inputs $start [expr {$start + $size - 1}]]
-    incr start $size
-  }
-  set nands {}
-  set index 0
-  foreach chunk $chunks {
-    set size [llength $chunk]
-    set gate [place_new sg13g2_nand${size}_1 $point]
-    set out [new_net eco_sat_g${group_index}_nand_$index]
-    foreach pin [lrange {A B C D} 0 [expr {$size - 1}]] net $chunk {
-      connect_input $gate $pin $net
-    }
-    [$gate findITerm Y] connect $out
-    log_gate $gate nand$size $chunk $out
-    lappend nands $out
-    incr index
-  }
-  set size [llength $nands]
-  if {$size == 1} {
-    set not_cube [lindex $nands 0]
-  } else {
-    set gate [place_new sg13g2_or${size}_1 $point]
-    set not_cube [new_net eco_sat_g${group_index}_clear]
-    foreach pin [lrange {A B C D} 0 [expr {$size - 1}]] net $nands {
-      connect_input $gate $pin $net
-    }
-    [$gate findITerm X] connect $not_cube
-    log_gate $gate or$size $nands $not_cube
-  }
-  set gate [place_new sg13g2_and2_1 $point]
-  set enable_new [new_net eco_sat_g${group_index}_enable]
-  connect_input $gate A $enable
-  connect_input $gate B $not_cube
-  [$gate findITerm X] connect $enable_new
-  log_gate $gate and2 [list $enable $not_cube] $enable_new
-  set enable_new_n ""
-  if {$has_inverted} {
-    set gate [place_new sg13g2_nand2_1 $point]
-    set enable_new_n [new_net eco_sat_g${group_index}_enable_n]
-    connect_input $gate A $enable
-    connect_input $gate B $not_cube
-    [$gate findITerm Y] connect $enable_new_n
-    log_gate $gate nand2 [list $enable $not_cube] $enable_new_n
-  }
-  return [list $enable_new $enable_new_n]
-}
-
-# Two-gate patches onto spares: each gate of the list in order, a name t0 for
-# the first gate's output
-proc build_spare_gates {group_index gates points} {
-  global spare_kinds free
-  set local [dict create]
-  set last ""
-  set index 0
-  foreach gate $gates {
-    lassign $gate kind names name
-    if {$kind eq "wire"} {
-      set last [lindex [literal_net [lindex $names 0]] 0]
-      continue
-    }
-    lassign [dict get $spare_kinds $kind] master pins out_pin
-    lassign [nearest_spare $master $points] spare far
-    if {$spare eq ""} {
-      error "eco: no free $master within $::reach um of group $group_index"
-    }
-    dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $spare]
-    set inputs {}
-    foreach pin $pins name_in $names {
-      if {[dict exists $local $name_in]} {
-        set net [dict get $local $name_in]
-      } else {
-        lassign [literal_net $name_in] net inverted
-        if {$inverted} {
-          error "eco: literal $name_in needs an inverter, which a two-gate patch does not take"
-        }
-      }
-      connect_input $spare $pin $net
-      lappend inputs $net
-    }
-    set out [new_net eco_sat_g${group_index}_$index]
-    [$spare findITerm $out_pin] connect $out
-    $spare setDoNotTouch 0
-    log_gate $spare $kind $inputs $out
-    puts [format "eco: %s lies %.0f um from the farthest pin it joins" [$spare getName] $far]
-    if {$name ne ""} {
-      dict set local $name $out
-    }
-    set last $out
-    incr index
-  }
-  return $last
-}
-
-# Two-input spare gates left in reach of every point, and the reach that the
-# nearest of them would need
-proc spares_in_reach {points} {
-  global free reach
-  set count 0
-  set nearest ""
-  foreach master {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_and2_2 sg13g2_a21oi_2 sg13g2_mux2_2} {
-    if {![dict exists $free $master]} {
-      continue
-    }
-    foreach inst [dict get $free $master] {
-      set far 0
-      foreach point $points {
-        set far [expr {max($far, [distance [center $inst] $point])}]
-      }
-      if {$far <= $reach} {
-        incr count
-      }
-      if {$nearest eq "" || $far < $nearest} {
-        set nearest $far
-      }
-    }
-  }
-  return [list $count $nearest]
-}
-
-proc wire_shapes {net} {
-  if {[$net getWire] eq "NULL"} {
-    return {}
-  }
-  array set parent {}
-  return [lsort [wire_pieces [$net getWire] parent]]
-}
-
-# Clock wires as they were, to see what the router moves
-lassign [clock_network] clock_nets clock_cells
-set clock_wires [dict create]
-dict for {name net} $clock_nets {
-  dict set clock_wires $name [wire_shapes $net]
-}
-
-# The edit
-global_route -start_incremental
-set free [free_spares]
-set failures {}
-set group_index 0
-foreach group [dict get $patch patches] {
-  set enable [find_net [dict get $group net]]
-  set moved [dict get $group moved]
-  set gates [dict get $group gates]
-  set points {}
-  foreach load $moved {
-    lappend points [center [find_inst [lindex $load 0]]]
-  }
-  set driver [driver_inst $enable]
-  if {$driver ne ""} {
-    lappend points [center $driver]
-  }
-  foreach gate $gates {
-    foreach name [lindex $gate 1] {
-      if {$name eq "t0"} {
-        continue
-      }
-      set driver [driver_inst [lindex [literal_net $name] 0]]
-      if {$driver ne ""} {
-        lappend points [center $driver]
-      }
-    }
-  }
-  set has_inverted 0
-  foreach load $moved {
-    if {[lindex $load 2]} {
-      set has_inverted 1
-    }
-  }
-  set need [expr {[patch_cost $gates] + $has_inverted}]
-  lassign [spares_in_reach $points] have nearest
-  set first [lindex [dict get $group group] 0]
-  puts "eco: group $group_index ($first and [expr {[llength [dict get $group group]] - 1}] more): net [$enable getName] splits, [llength $moved] loads move; patch $gates"
-  puts [format "eco: group %d needs %d two-input gates; %d two-input spare gates are free within %.0f um of all %d pins it joins, the nearest at %.0f um" \
-    $group_index $need $have $reach [llength $points] $nearest]
-
-  set spare_patch [expr {[lindex $gates 0 0] ne "andnot" && !$has_inverted && $need <= $have}]
-  if {$spare_patch} {
-    set enable_new [build_spare_gates $group_index $gates $points]
-    move_loads $moved $enable_new ""
-    puts "eco: group $group_index on spare cells"
-  } elseif {$new_cells_allowed} {
-    if {[lindex $gates 0 0] ne "andnot"} {
-      error "eco: group $group_index: new cells take only a cube patch"
-    }
-    set names [lindex $gates 0 1]
-    lassign [build_new_cube $group_index [find_net [lindex $names 0]] [lrange $names 1 end] \
-      [center [find_inst [lindex $moved 0 0]]] $has_inverted] enable_new enable_new_n
-    move_loads $moved $enable_new $enable_new_n
-    lappend failures "group $group_index needs $need two-input gates against $have spares in reach, and is made of new cells"
-    puts "eco: group $group_index on new cells in fill sites"
-  } else {
-    puts "eco: FAIL group $group_index needs $need two-input gates against $have free spare gates within $reach um"
-    exit 1
-  }
-  incr group_index
-}
-
-# Reroute the nets whose pins changed
-proc touch_net {net} {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    set inst [$iterm getInst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch $kept
+  foreach iterm [[find_net $name] getITerms] {
+    note_shapes [find_net $name] kept $iterm
   }
 }
-global_connect
-dict for {name net} $touched {
-  if {[dict exists $clock_nets $name]} {
-    puts "eco: FAIL clock net $name would be rerouted"
-    exit 1
-  }
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  touch_net $net
-  $net setDoNotTouch $kept
-}
-puts "eco: [dict size $touched] nets to route: [lsort [dict keys $touched]]"
-global_route -end_incremental -congestion_report_file $output_dir/reports/change_congestion.rpt
-detailed_route -output_drc $output_dir/reports/change_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
-set antennas [check_antennas -report_file $output_dir/reports/change_antenna.rpt]
-set opens [report_open_nets change]
-
-# Checks: router violations, antennas, open nets, clock wires
-set stops {}
-if {$violations > 0} {
-  lappend stops "$violations router violations"
-}
-if {$opens > 0} {
-  lappend stops "$opens open nets"
-}
-if {$antennas > 0} {
-  puts "eco: $antennas antenna violations after the reroute, left to sign-off's antenna check"
-}
-set rerouted_clocks {}
-dict for {name shapes} $clock_wires {
-  if {[wire_shapes [dict get $clock_nets $name]] ne $shapes} {
-    lappend rerouted_clocks $name
-  }
-}
-puts "eco: the router rerouted [llength $rerouted_clocks] clock nets: $rerouted_clocks"
+set channel [open $output_dir/change/pin_shapes.tsv w]
+puts $channel "net\tpin_kind\tinstance\tpin\tlayer\tx_min\ty_min\tx_max\ty_max"
+puts $channel [join $pin_shapes "\n"]
+close $channel
 
 # Record of the mapped gates
 set channel [open $output_dir/reports/change_gates.tsv w]
-puts $channel "instance\tcell\tfunction\tinputs\toutput\tx_um\ty_um"
-foreach row $change_log {
-  puts $channel [join [lmap item $row {expr {[llength $item] > 1 ? [join $item ,] : $item}}] "\t"]
+puts $channel "instance\tcell\tgroup\tfunction\tinputs\toutput\tx_um\ty_um\tfarthest_pin_um"
+foreach gate [dict get $plan gates] {
+  set inputs {}
+  dict for {pin name} [dict get $gate inputs] {
+    lappend inputs $pin=$name
+  }
+  lassign [dict get $gate pos] x y
+  puts $channel [join [list [dict get $gate spare] [dict get $gate master] [dict get $gate group] \
+    [dict get $gate function] [join $inputs ,] [dict get $gate output] $x $y [dict get $gate far_um]] "\t"]
 }
-close $channel
-set channel [open $output_dir/reports/change_fill.txt w]
-puts $channel [join $removed_fill "\n"]
 close $channel
 
-if {[llength $stops] > 0} {
-  puts "eco: FAIL [join $stops {, }]"
-  write_db $output_dir/11_change_failed.odb
-  exit 1
+# Changed connections by net, for the routing stages
+set channel [open $output_dir/change/connections.tsv w]
+puts $channel "net\tchange\tinstance\tpin\tnew_net"
+dict for {name rows} $changes {
+  set new [expr {[dict exists $new_nets $name] ? 1 : 0}]
+  foreach row $rows {
+    lassign $row kind inst pin
+    puts $channel [join [list $name $kind $inst $pin $new] "\t"]
+  }
 }
-foreach note $failures {
-  puts "eco: NOT METAL-ONLY: $note"
-}
-puts "eco: $new_count new cells, [llength $removed_fill] fill cells given up; 0 router violations, no open net"
-write_db $output_dir/11_change.odb
+close $channel
+puts "eco: [llength [dict get $plan gates]] spare gates, [llength [dict get $plan moves]] loads moved, \
+  [dict size $changes] nets with changed pins, [dict size $new_nets] new"
+write_db $output_dir/change/edit.odb
+write_def $output_dir/change/edit.def

@@ -12,7 +12,7 @@ declare -A prefixes=([before]=$2 [after]=$4)
 report=$5
 modes="func shift capture"
 corners="slow fast"
-hold_margin=0.05
+hold_margin=${PDAF_HOLD_MARGIN:-0.05}
 
 # inputs
 for label in before after; do
@@ -152,3 +152,31 @@ mkdir -p "$(dirname "$report")"
   echo "A star marks hold below the ${hold_margin} ns margin at the fast corner."
 } > "$report"
 cat "$report"
+
+# After the change: setup above zero everywhere, and hold at the fast corner
+# at least the margin on the changed paths and the design
+misses=()
+for mode in $modes; do
+  for corner in $corners; do
+    read -r -a figures < "$work/after.$mode.$corner.txt"
+    for index in 0 2 4; do
+      if awk -v slack=${figures[$index]} 'BEGIN { exit !(slack <= 0) }'; then
+        misses+=("$mode $corner ${columns[$index]} ${figures[$index]}")
+      fi
+    done
+    for index in 1 3 5; do
+      limit=0
+      if [ $corner = fast ]; then
+        limit=$hold_margin
+      fi
+      if awk -v slack=${figures[$index]} -v limit=$limit 'BEGIN { exit !(slack < limit) }'; then
+        misses+=("$mode $corner ${columns[$index]} ${figures[$index]}")
+      fi
+    done
+  done
+done
+if [ ${#misses[@]} -gt 0 ]; then
+  printf "change timing: miss: %s\n" "${misses[@]}" >&2
+  exit 1
+fi
+echo "change timing: every changed path and the design meet setup and the hold margin after the change"

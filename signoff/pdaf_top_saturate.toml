@@ -2,7 +2,7 @@ include = "signoff/pdaf_top.limits.toml"
 design = "build/saturate/design.json"
 patience = 3
 
-# release 1.2: saturating input counters, made on release 1.1's routed database
+# release 1.3: saturating input counters, a metal-only change on release 1.1's routed database
 [files]
 synth = "build/saturate/1_synth.v"
 odb = "build/saturate/flow/6_final.odb"
@@ -11,6 +11,8 @@ gds = "build/saturate/flow/6_final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["base_layers", "placement", "ports", "pins", "outline", "clock_tree"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the change's wiring stays on Metal1 to Metal3 with Via1 and Via2"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -116,9 +118,10 @@ what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the widest writable field is GAIN_LO and GAIN_HI at bits 23 to 0, so write data bits 24 to 31 are ignored"
 
-# Frozen figures of a metal-only change. The nets are the 29 whose pins the
-# change moves and the three that the router moved beside them. The seven new
-# cells of the discarded counter's change break cells_added, which stays open.
+# Frozen figures of a metal-only change. The 43 rerouted nets are those whose
+# pins change: 17 new nets, 17 that gain a branch (two of them also lose
+# loads), one that only loses loads, and the eight spare tie nets that give up
+# inputs and are routed again among their remaining pins.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -137,7 +140,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 32
+max = 43
 
 # release 1.1's wrapping counters, planted in the patched copy
 [[fault]]
