@@ -172,7 +172,7 @@ Release 1.1 (run of record signoff_rebuild_6, built from commit c6ee5c0) was rev
      - The README named c6ee5c0 as release 1.1, but a clean rebuild of c6ee5c0 fails the record check, because its ``runs/signoff.csv`` is release 1.0's.
      - moderate
      - Each release is named by the first commit that rebuilds to SIGNOFF PASS, with the commit that the run of record built beside it: release 1.1 is 13df518 (built from c6ee5c0), release 1.0 is ebc71fa (built from b28ed0b).
-     - README, release sections; ``release_1_0_rebuild`` showed the failing case on b28ed0b and the pass on ebc71fa
+     - :doc:`release_notes`; ``release_1_0_rebuild`` showed the failing case on b28ed0b and the pass on ebc71fa
    * - W2
      - Shift hold at sign-off is +0.056 ns, 6 ps above the flow's 0.05 ns margin, because the flow's extraction and sign-off's differ by a few ps at the fast corner.
      - minor
@@ -224,3 +224,43 @@ Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 Mutant 107 of the mutants check, ``u_accumulate.u_req_sync.stage2 is never reset`` (rtl/pdaf_sync.sv:14), survives in the runs of record signoff_rebuild_2, signoff_rebuild_4 and signoff_rebuild_6 (30 of 30 and 19 of 20 caught), and no bench within the specification can catch it. Every ``pdaf_sync`` that has a reset takes its domain's reset, synchronised or (in the OCCs) straight from the port, and a reset port is held low for at least 320 ns while the clocks run. The first stage is held at 0, so the second stage takes that 0 at the first clock edge under reset, and the logic that reads it is held in reset over that edge as well. A synchronised domain reset, once seen, also lasts a whole cycle and is still low at the edge that ends it. The stage therefore reads 0 long before the release, with or without its own reset, and no port differs. Only a reset that begins and ends between two edges of a stopped clock could leave it at 1, which is possible only in ``test_mode``, where the reset synchroniser is bypassed and the OCC holds the domain clock, and the specification defines no reset behaviour there. A copy of the RTL was simulated in which the second stage of every ``pdaf_sync`` has no reset. All eleven bench runs passed on it. Requests in flight at a reset are covered by ``+test=resets_rows``, which resets in each cycle of a row request.
+
+Findings of the release 1.2 review
+----------------------------------
+
+Release 1.2 (commit 8a83478, run of record signoff_rebuild_7) was reviewed before release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - The change stage took a spare only within a fixed 250 um of every pin it joined, a figure that no timing result set, and mapped only one- and two-gate patches onto spares. The discarded counter's 14-gate cube went to seven new cells, so release 1.2 is not metal-only.
+     - major
+     - The reach comes from the counters' setup budget less a stated margin (486 um), and a cube is mapped as a tree across several groups. New cells are not allowed, and the stage fails naming the gates needed against the spares in reach.
+     - ``scripts/eco_map.py``, sign-off's ``frozen`` and ``goals`` of ``signoff/pdaf_top_saturate.toml``, ``scripts/change_timing.sh`` on the flow's and sign-off's extraction (runs/release_1_3_change.rst)
+   * - X2
+     - Every net whose pins changed lost its whole wire, so the 447 um old wire of ``_27462_`` moved TopMetal1 and TopVia1, and eleven masks changed.
+     - major
+     - Only the changed connections are routed, on Metal1 to Metal3, with every other wire held as special wiring in a scratch session. A net that gains a pin keeps its wire and gains a branch, a net that loses one loses only its branch.
+     - ``[frozen]`` ``layers`` from Via3 up; the DEF comparison in runs/release_1_3_change.rst
+   * - X3
+     - The spares check did not check the tie nets' dont_touch after a change.
+     - minor
+     - The check counts the tie nets and fails on any that is not dont_touch.
+     - ``make flow-check-spares``, seen failing with ``tests/cases/spares_tie_net_touchable.tcl``
+   * - X4
+     - The run of record of release 1.2 was put together from a build at one commit finished at another.
+     - moderate
+     - The run of record of release 1.3 is one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of one commit with an empty build.
+     - runs/table.rst
+   * - X5
+     - The README was 29 kB with a section for each release.
+     - minor
+     - Release history, changes and rebuild steps moved to doc/release_notes.rst.
+     - README.md

@@ -15,6 +15,7 @@ CHANGE_ORFS = $(CHANGE_DIR)/orfs/results/ihp-sg13g2/pdaf_top/base
 CHANGE_HELD_LAYERS := Metal4 Metal5 TopMetal1 TopMetal2
 CHANGE_WIRES = python3 $(FLOW_ROOT)/scripts/eco_wires.py
 CHANGE_LEF = $(IHP_TECH_LEF)
+CHANGE_ROUTE_ROUNDS := 3
 
 .PHONY: change-src change-synth eco-views eco-views-check eco-image
 
@@ -69,8 +70,8 @@ $(CHANGE_DIR)/eco_patch.json: $(CHANGE_DIR)/hash/patch
 # wires spliced back. Then release 1.1's finish stage into the variant's folder.
 change_inputs = $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/6_final_slow.spef $(CHANGE_DIR)/eco_patch.json \
   $(BACKEND_SESSION) $(BACKEND_DIR)/eco_change.tcl $(BACKEND_DIR)/eco_route.tcl $(BACKEND_DIR)/eco_wires.tcl \
-  $(BACKEND_DIR)/route_check.tcl $(BACKEND_DIR)/settings/change.tcl $(FLOW_ROOT)/scripts/eco_map.py \
-  $(FLOW_ROOT)/scripts/eco_wires.py
+  $(BACKEND_DIR)/route_check.tcl $(BACKEND_DIR)/settings/change.tcl $(BACKEND_DIR)/change_route.sh \
+  $(FLOW_ROOT)/scripts/eco_map.py $(FLOW_ROOT)/scripts/eco_wires.py
 $(CHANGE_DIR)/hash/change: $(CHANGE_DIR)/eco_patch.json flow-force
 	@mkdir -p $(CHANGE_BUILD)/hash
 	$(call flow_hash,$(change_inputs))
@@ -89,14 +90,9 @@ $(CHANGE_BUILD)/11_change.odb: $(CHANGE_DIR)/hash/change
 	  --out-dir $(CHANGE_BUILD)/change > $(CHANGE_BUILD)/logs/eco_prune.log 2>&1 \
 	  || { cat $(CHANGE_BUILD)/logs/eco_prune.log; exit 1; }
 	@tail -n 1 $(CHANGE_BUILD)/logs/eco_prune.log
-	$(call backend_stage,eco_route,none,PDAF_CHANGE_DIR=$(CHANGE_BUILD)/change)
-	@$(CHANGE_WIRES) splice --routed-def $(CHANGE_BUILD)/change/routed.def \
-	  --scratch-def $(CHANGE_BUILD)/change/scratch.def --lef $(CHANGE_LEF) \
-	  --connections $(CHANGE_BUILD)/change/connections.tsv --pruned-dir $(CHANGE_BUILD)/change \
-	  --held $(CHANGE_HELD_LAYERS) --out $(CHANGE_BUILD)/change/wires.txt > $(CHANGE_BUILD)/logs/eco_splice.log 2>&1 \
-	  || { cat $(CHANGE_BUILD)/logs/eco_splice.log; exit 1; }
-	@cat $(CHANGE_BUILD)/logs/eco_splice.log
-	$(call backend_stage,eco_wires,none)
+	@cd $(BACKEND_ROOT) && env $(BACKEND_ENV) BACKEND_TIMEOUT=$(BACKEND_TIMEOUT) OPENROAD_EXE=$(OPENROAD_EXE) \
+	  BACKEND_THREADS=$(BACKEND_THREADS) BACKEND_DIR=$(BACKEND_DIR) FLOW_ROOT=$(FLOW_ROOT) TECH_LEF=$(CHANGE_LEF) \
+	  $(BACKEND_DIR)/change_route.sh $(CHANGE_BUILD) $(CHANGE_ROUTE_ROUNDS) $(CHANGE_HELD_LAYERS)
 
 change_finish_inputs = $(CHANGE_BUILD)/11_change.odb $(BACKEND_SESSION) $(BACKEND_DIR)/finish.tcl \
   $(BACKEND_DIR)/gds_pins.py

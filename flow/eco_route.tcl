@@ -214,7 +214,44 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
+
+# Patches of the held wires, which the path walk above leaves out
+set channel [open $change_dir/patches.tsv]
+set patches 0
+while {[gets $channel line] >= 0} {
+  if {$line eq ""} {
+    continue
+  }
+  lassign [split $line "\t"] name layer x0 y0 x1 y1
+  if {[dict exists $route_nets $name]} {
+    continue
+  }
+  set net [find_net $name]
+  set swire [lindex [$net getSWires] 0]
+  if {$swire eq ""} {
+    set swire [odb::dbSWire_create $net ROUTED]
+  }
+  odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 STRIPE
+  incr patches
+}
+close $channel
+puts "eco route: $patches patches of held wires"
 puts "eco route: $held nets held, [dict size $route_nets] to route: [lsort [dict keys $route_nets]]"
+
+# Blockages where an earlier round's wires broke the checker's rules
+set blockages 0
+if {[file exists $change_dir/blocks.txt]} {
+  set channel [open $change_dir/blocks.txt]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] == 5} {
+      lassign $line layer x0 y0 x1 y1
+      odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+      incr blockages
+    }
+  }
+  close $channel
+}
+puts "eco route: $blockages blockages from earlier rounds"
 
 # Route
 set_routing_layers -signal $layers

@@ -127,4 +127,58 @@ if {[llength $opens] > 0} {
   puts "eco wires: FAIL open nets"
   exit 1
 }
+
+# The router's own checker on the changed area, as sign-off runs it. A
+# violation of a changed net becomes a blockage for the next routing round.
+set xs {}
+set ys {}
+dict for {name elements} $wires {
+  foreach iterm [[find_net $name] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+}
+set margin 20000
+set area [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+  [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+set round [stage_env PDAF_CHANGE_ROUND 1]
+drt::check_drc -box $area -output_file $output_dir/reports/change_drc_$round.rpt -marker_name change
+set channel [open $output_dir/reports/change_drc_$round.rpt]
+set report [read $channel]
+close $channel
+set found [regexp -all -inline \
+  {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report]
+set changed {}
+set other 0
+set blocks {}
+foreach {- type sources x0 y0 x1 y1 layer} $found {
+  # split, not list, so that escaped bus brackets stay as the database has them
+  set nets [lmap source [split [string trim $sources] " "] {string map {net: ""} $source}]
+  set ours [lmap net $nets {expr {[dict exists $wires $net] ? $net : [continue]}}]
+  if {[llength $ours] == 0} {
+    incr other
+    continue
+  }
+  lappend changed "$type on $layer at ($x0, $y0): [join $nets {, }]"
+  set grow 0.3
+  lappend blocks [format "%s %d %d %d %d" $layer [expr {round(($x0 - $grow) * 1000)}] \
+    [expr {round(($y0 - $grow) * 1000)}] [expr {round(($x1 + $grow) * 1000)}] [expr {round(($y1 + $grow) * 1000)}]]
+}
+set markers [[$block findMarkerCategory change] getMarkerCount]
+if {[llength $changed] + $other != $markers} {
+  puts "eco wires: FAIL read [expr {[llength $changed] + $other}] of $markers violations in the checker's report"
+  exit 1
+}
+puts "eco wires: round $round, [llength $changed] violations on changed nets, $other of unchanged nets alone in the area (their wires are release 1.1's)"
+foreach line $changed {
+  puts "eco wires: violation $line"
+}
+if {[llength $changed] > 0} {
+  set channel [open $change_dir/blocks.txt a]
+  puts $channel [join $blocks "\n"]
+  close $channel
+  puts "eco wires: [llength $blocks] blockages for the next round"
+  exit 3
+}
 write_db $output_dir/11_change.odb

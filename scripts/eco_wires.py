@@ -206,6 +206,12 @@ def prune(elements, lost, kept, vias, held):
                     continue
                 removed.add(index)
     work = [n for element in (elements[i] for i in removed) for n in ends(element)]
+    removed_at = {}
+    restored = set()
+    for index in removed:
+        if elements[index][0] == "seg":
+            for node in ends(elements[index]):
+                removed_at.setdefault(node, index)
     while work:
         node = work.pop()
         layer, (x, y) = node
@@ -215,10 +221,20 @@ def prune(elements, lost, kept, vias, held):
         if len(live) != 1:
             continue
         index = live[0]
+        if index in restored:
+            continue
         if is_held(elements[index]):
+            # A held via keeps the piece that led to it, so its landing on the
+            # layer below is not left as a pad under the minimum area.
             stops.add(node)
+            if node in removed_at:
+                removed.discard(removed_at[node])
+                restored.add(removed_at[node])
             continue
         removed.add(index)
+        if elements[index][0] == "seg":
+            for end in ends(elements[index]):
+                removed_at.setdefault(end, index)
         work.extend(ends(elements[index]))
     # patches on nodes with no wire left
     alive_nodes = {n for i, e in enumerate(elements) if i not in removed and e[0] != "rect" for n in ends(e)}
@@ -277,6 +293,16 @@ def command_prune(args):
     pieces.append(def_text[position:])
     with open(args.def_out, "w") as channel:
         channel.write("".join(pieces))
+    # patches of every wire, which the scratch session's path walk leaves out
+    scratch_text = "".join(pieces)
+    patch_rows = []
+    for net, (_, _, entry) in net_entries(scratch_text).items():
+        for layer, x, y, a, b, c, d in re.findall(
+                r"NEW (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", entry):
+            x, y = int(x), int(y)
+            patch_rows.append(f"{net}\t{layer}\t{x + int(a)}\t{y + int(b)}\t{x + int(c)}\t{y + int(d)}")
+    with open(f"{args.out_dir}/patches.tsv", "w") as channel:
+        channel.write("\n".join(patch_rows) + "\n")
     with open(f"{args.out_dir}/pruned.tsv", "w") as channel:
         channel.write("net\telements\tremoved\tstops_on_held_layers\tlost_pins\n" + "\n".join(report) + "\n")
     for line in report:
