@@ -71,9 +71,9 @@ gui::show [join [list \
   {gui::set_display_controls "Nets/Power" visible false} \
   {gui::set_display_controls "Nets/Ground" visible false} \
   {gui::set_display_controls "Misc/Detailed view" visible true} \
-  "select -type Inst -name {[join $used { }]} -highlight 1" \
-  "select -type Inst -name {[join $unused { }]} -highlight 3" \
-  "select -type Net -name eco_sat_* -highlight 5" \
-  {*}[lmap net $branched {string cat "select -type Net -name {$net} -highlight 2"}] \
+  {*}[lmap name $used {string cat "select -type Inst -name {$name} -highlight 0"}] \
+  {*}[lmap name $unused {string cat "select -type Inst -name {$name} -highlight 3"}] \
+  "select -type Net -name eco_sat_* -highlight 4" \
+  {*}[lmap net $branched {string cat "select -type Net -name {$net} -highlight 5"}] \
   "gui::zoom_to $frame" \
   "save_image -width 640 -area {$frame} $image"] "; "] false
