@@ -18,16 +18,16 @@ pdaf_top,wire_length_um,2.17939e+06
 pdaf_top_saturate,bench_band_cycles,1096
 pdaf_top_saturate,bench_band_latency_cycles,2410
 pdaf_top_saturate,bench_row_cycles,1029
-pdaf_top_saturate,cell_area_um2,690044
+pdaf_top_saturate,cell_area_um2,689975
 pdaf_top_saturate,core_area_um2,3.44943e+06
 pdaf_top_saturate,die_area_um2,3.53584e+06
 pdaf_top_saturate,excepted_endpoints,22606
 pdaf_top_saturate,exceptions,43
-pdaf_top_saturate,hold_slack_ns,0.055814
+pdaf_top_saturate,hold_slack_ns,0.05583
 pdaf_top_saturate,max_delays_ns,8
 pdaf_top_saturate,period_ns,8.474
-pdaf_top_saturate,power_mw,20.5335
-pdaf_top_saturate,setup_slack_ns,0.307634
+pdaf_top_saturate,power_mw,20.5357
+pdaf_top_saturate,setup_slack_ns,0.307582
 pdaf_top_saturate,synth_cells,39870
 pdaf_top_saturate,timed_endpoints,50893
-pdaf_top_saturate,wire_length_um,2.18078e+06
+pdaf_top_saturate,wire_length_um,2.18328e+06
