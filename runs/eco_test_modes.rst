@@ -41,6 +41,6 @@ In ``signoff_rebuild_6`` (commit c6ee5c0) the three sessions ran on the extracti
 
 Each session's router rerouted a few clock nets around its changes (four trunk nets of clk_core's H-tree in shift, one trunk and two leaf nets in capture, one leaf net in func), with no open net and the clock cells unchanged. The func session upsized one buffer for a capacitance miss and left one miss behind ``u_regs.wdata_q[11]`` (a flop, which the ECO does not resize) to sign-off.
 
-Sign-off on the same database (``signoff_rebuild_6``, sign-off's own extraction) reads hold at the fast corner as +0.071 ns in func and capture (``u_correlate.corr_rd_addr_r[4]`` to ``u_acc_r_b`` A_ADDR[4]) and +0.056 ns in shift (``test_si[5]`` to the SCD pin of ``u_correlate.g_lane[11].u_lane.low[4]``), against +0.070 and +0.039 ns in release 1.0. Every mode is above the flow's 0.05 ns hold margin at every corner; setup is +0.308 ns in func and capture (``crv_ready``, now the worst path because of the port budgets, runs/port_budgets.rst) and +6.821 ns in shift. The shift path of release 1.0 (``u_accumulate.row_ack`` to ``u_input.u_sync_ack.stage1``) is no longer the worst.
+Sign-off on the same database (``signoff_rebuild_6``, sign-off's own extraction) reads hold at the fast corner as +0.071 ns in func and capture (``u_correlate.corr_rd_addr_r[4]`` to ``u_acc_r_b`` A_ADDR[4]) and +0.056 ns in shift (``test_si[5]`` to the SCD pin of ``u_correlate.g_lane[11].u_lane.low[4]``), against +0.070 and +0.039 ns in release 1.0. Every mode is above the flow's 0.05 ns hold margin at every corner; setup is +0.308 ns in func and capture (``crv_ready``, now the worst path because of the port budgets, runs/port_budgets.rst) and +3.436 ns in shift. The shift path of release 1.0 (``u_accumulate.row_ack`` to ``u_input.u_sync_ack.stage1``) is no longer the worst.
 
 Limits: the margin at sign-off is 6 ps in shift, since the ECO's own extraction and sign-off's differ by a few ps at the fast corner; the ECO's stated margin is reached on its own extraction (+0.052 ns in shift) and held at sign-off, but not with room to spare.

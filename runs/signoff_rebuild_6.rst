@@ -29,7 +29,7 @@ mode     setup, slow (ns)                    hold, slow and typical (ns)        
 func     +0.308 (``crv_ready`` to            +0.170 and +0.118                   +0.071 (``u_correlate.corr_rd_addr_r[4]`` to ``u_acc_r_b``
          ``u_stream.crv_data[23]``)                                              A_ADDR[4])
 capture  +0.308, the same path               +0.170 and +0.118                   +0.071, the same path
-shift    +6.821                              +0.170 and +0.104                   +0.056 (``test_si[5]`` to
+shift    +3.436                              +0.170 and +0.104                   +0.056 (``test_si[5]`` to
                                                                                  ``u_correlate.g_lane[11].u_lane.low[4]`` SCD)
 =======  ==================================  ==================================  ===============================================================
 
