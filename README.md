@@ -77,7 +77,7 @@ CI runs `.ci/run`, which calls the test command:
 
     make test
 
-It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants` on release 1.1's configuration and, after applying the patches in `eco/` to a copy, on the change's configuration, the OCC and four-state simulations, the flow through global placement and the spares stage with its guards (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and the spares check, and `signoff run --early` on the spares database. It took 9 minutes on a clean clone of b40bab4 with an empty HOME on the machine of `signoff_rebuild_7`.
+It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants` on release 1.1's configuration and, after applying the patches in `eco/` to a copy, on the change's configuration, the OCC and four-state simulations, the flow through global placement and the spares stage with its guards (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and the spares check, and `signoff run --early` on the spares database. It took 8.5 minutes (511 s) on a clean clone of 592534c with an empty HOME on the machine of `signoff_rebuild_8`.
 
 ## Make targets
 
