@@ -3,6 +3,9 @@ kit = "ihp-sg13g2"
 cells = 62000
 [limits]
 ir_drop_pct = 3
+[power]
+mode = "func"
+workload = "test=workload"
 [routing]
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
@@ -73,3 +76,7 @@ max = 2800
 figure = "die_area_um2"
 min = 3535000
 max = 3536000
+# power recovery of release 2.0: at least 15% below release 1.1's 20.53 mW on the same workload run
+[[goal]]
+figure = "power_mw"
+max = 17.4
