@@ -1,8 +1,8 @@
 # Picture of the changed area: the used spare cells, the unused spares of the
 # groups that served, the new nets and the nets that gained a branch, each in
 # a highlight colour of its own over the placed cells.
-set database [expr {[info exists ::env(PDAF_DB)] ? $::env(PDAF_DB) : "build/saturate/flow/6_final.odb"}]
-set image [expr {[info exists ::env(PDAF_IMAGE)] ? $::env(PDAF_IMAGE) : "build/saturate/flow/reports/change.png"}]
+set database [expr {[info exists ::env(PDAF_DB)] ? $::env(PDAF_DB) : "build/change/flow/6_final.odb"}]
+set image [expr {[info exists ::env(PDAF_IMAGE)] ? $::env(PDAF_IMAGE) : "build/change/flow/reports/change.png"}]
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -36,7 +36,8 @@ foreach inst [$block getInsts] {
 }
 set added {}
 
-# nets that gained a branch, from the change's connections
+# new nets and the nets that gained a branch, from the change's connections
+set new_nets {}
 set branched {}
 set connections [expr {[info exists ::env(PDAF_CHANGE_DIR)] ? "$::env(PDAF_CHANGE_DIR)/connections.tsv" : ""}]
 if {$connections ne "" && [file exists $connections]} {
@@ -44,12 +45,15 @@ if {$connections ne "" && [file exists $connections]} {
   gets $channel
   while {[gets $channel line] >= 0} {
     lassign [split $line "\t"] net change - - new
-    if {$change eq "gained" && !$new && ![string match spare_g* $net]} {
+    if {$new} {
+      lappend new_nets $net
+    } elseif {$change eq "gained" && ![string match spare_g* $net]} {
       lappend branched $net
     }
   }
   close $channel
 }
+set new_nets [lsort -unique $new_nets]
 set branched [lsort -unique $branched]
 set xs {}
 set ys {}
@@ -63,7 +67,7 @@ set frame [list [expr {([tcl::mathfunc::min {*}$xs] - $margin) / double($dbu)}] 
   [expr {([tcl::mathfunc::min {*}$ys] - $margin) / double($dbu)}] \
   [expr {([tcl::mathfunc::max {*}$xs] + $margin) / double($dbu)}] \
   [expr {([tcl::mathfunc::max {*}$ys] + $margin) / double($dbu)}]]
-puts "change image: used spares $used, [llength $unused] unused in their groups, [llength $branched] nets with a branch, frame $frame um"
+puts "change image: used spares $used, [llength $unused] unused in their groups, [llength $new_nets] new nets, [llength $branched] nets with a branch, frame $frame um"
 
 gui::show [join [list \
   {gui::set_display_controls "Shape Types/Routing/*" visible false} \
@@ -73,7 +77,7 @@ gui::show [join [list \
   {gui::set_display_controls "Misc/Detailed view" visible true} \
   {*}[lmap name $used {string cat "select -type Inst -name {$name} -highlight 0"}] \
   {*}[lmap name $unused {string cat "select -type Inst -name {$name} -highlight 3"}] \
-  "select -type Net -name eco_sat_* -highlight 4" \
+  {*}[lmap net $new_nets {string cat "select -type Net -name {$net} -highlight 4"}] \
   {*}[lmap net $branched {string cat "select -type Net -name {$net} -highlight 5"}] \
   "gui::zoom_to $frame" \
   "save_image -width 640 -area {$frame} $image"] "; "] false

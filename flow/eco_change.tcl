@@ -1,4 +1,4 @@
-# Functional change on release 1.1's final database: map the patch that
+# Functional change on the final database: map the patch that
 # scripts/eco_compare.py found onto spare gates (scripts/eco_map.py) and make
 # the connections. Wires are left as they are; flow/eco_route.tcl and
 # flow/eco_wires.tcl route only the changed connections.
@@ -9,8 +9,10 @@ source [file join [file dirname [info script]] settings change.tcl]
 package require json
 
 set input_db [stage_env PDAF_IN_DB build/flow/6_final.odb]
-set output_dir [file normalize [stage_env PDAF_OUT_DIR build/saturate/flow]]
-set patch_file [stage_env PDAF_ECO_PATCH build/saturate/eco_patch.json]
+set output_dir [file normalize [stage_env PDAF_OUT_DIR build/change/flow]]
+set patch_file [stage_env PDAF_ECO_PATCH build/change/eco_patch.json]
+set pins_file [stage_env PDAF_CHANGE_PINS build/change/changed_pins.txt]
+set net_prefix eco_[stage_env PDAF_CHANGE_NAME change]
 set base_spef [stage_env PDAF_BASE_SPEF [file rootname $input_db]_slow.spef]
 file mkdir $output_dir/reports $output_dir/change
 
@@ -22,19 +24,28 @@ set channel [open $patch_file]
 set patch [json::json2dict [read $channel]]
 close $channel
 
-# Budget: the counters' worst setup slack before the change
+# Budget: the worst setup slack to the changed pins before the change
 read_spef $base_spef
 set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
-set counter_pins [get_pins -quiet {u_input.rows_dropped[*]$_DFFE_PN0P_/D u_input.rows_discarded[*]$_DFFE_PN0P_/D}]
-if {[llength $counter_pins] != 32} {
-  error "eco: [llength $counter_pins] counter D pins, not 32"
+set channel [open $pins_file]
+set changed_pins {}
+foreach pattern [split [string trim [read $channel]] "\n"] {
+  set pins [get_pins -quiet $pattern]
+  if {[llength $pins] == 0} {
+    error "eco: no pin $pattern of $pins_file in the database"
+  }
+  lappend changed_pins {*}$pins
 }
-set budget_path [lindex [find_timing_paths -to $counter_pins -path_delay max -group_path_count 1] 0]
+close $channel
+set budget_path [lindex [find_timing_paths -to $changed_pins -path_delay max -group_path_count 1] 0]
+if {$budget_path eq ""} {
+  error "eco: no setup path to the changed pins of $pins_file"
+}
 set budget_slack [sta::time_sta_ui [$budget_path slack]]
-puts [format "eco: counters' worst setup slack before the change %.3f ns (slow, func), to %s" \
-  $budget_slack [get_full_name [$budget_path pin]]]
+puts [format "eco: worst setup slack to the %d changed pins before the change %.3f ns (slow, func), to %s" \
+  [llength $changed_pins] $budget_slack [get_full_name [$budget_path pin]]]
 
 # Names in the netlist are plain; the database escapes bus brackets.
 proc find_net {name} {
@@ -366,7 +377,7 @@ set plan_file $output_dir/change/plan.json
 if {[catch {exec python3 [file join [file dirname [info script]] .. scripts eco_map.py] \
     --situation $situation_file --liberty [lindex [corner_libraries slow] 0] \
     --margin $change_setup_margin --slew-limit $change_slew_limit \
-    --candidates $change_candidate_groups --out $plan_file 2>@1} output]} {
+    --candidates $change_candidate_groups --net-prefix $net_prefix --out $plan_file 2>@1} output]} {
   puts $output
   puts "eco: FAIL the patch can't be mapped onto spare gates"
   exit 1
@@ -424,6 +435,12 @@ proc plan_net {name} {
   return $net
 }
 
+# A name that the base already holds would join the old net.
+foreach gate [dict get $plan gates] {
+  if {[$block findNet [dict get $gate output]] ne "NULL"} {
+    error "eco: net [dict get $gate output] of the plan is in the database already; give the change another CHANGE_NAME"
+  }
+}
 foreach gate [dict get $plan gates] {
   set inst [find_inst [dict get $gate spare]]
   $inst setDoNotTouch 0

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] route_check.tcl]
 source [file join [file dirname [info script]] settings change.tcl]
 
-set change_dir [file normalize [stage_env PDAF_CHANGE_DIR build/saturate/flow/change]]
+set change_dir [file normalize [stage_env PDAF_CHANGE_DIR build/change/flow/change]]
 set layers [stage_env PDAF_CHANGE_LAYERS $change_route_layers]
 set scratch_def $change_dir/scratch.def
 set routed_def $change_dir/routed.def

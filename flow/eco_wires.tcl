@@ -1,11 +1,11 @@
 # Wires of the change onto the edited database: each changed net's wire is
 # written again from the spliced list (scripts/eco_wires.py), element by
-# element, and every other wire stays as release 1.1 left it.
+# element, and every other wire stays as the base database left it.
 
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] route_check.tcl]
 
-set output_dir [file normalize [stage_env PDAF_OUT_DIR build/saturate/flow]]
+set output_dir [file normalize [stage_env PDAF_OUT_DIR build/change/flow]]
 set change_dir $output_dir/change
 load_stage $change_dir/edit.odb slow
 set block [ord::get_db_block]
@@ -170,7 +170,7 @@ if {[llength $changed] + $other != $markers} {
   puts "eco wires: FAIL read [expr {[llength $changed] + $other}] of $markers violations in the checker's report"
   exit 1
 }
-puts "eco wires: round $round, [llength $changed] violations on changed nets, $other of unchanged nets alone in the area (their wires are release 1.1's)"
+puts "eco wires: round $round, [llength $changed] violations on changed nets, $other of unchanged nets alone in the area (their wires are the base's)"
 foreach line $changed {
   puts "eco wires: violation $line"
 }

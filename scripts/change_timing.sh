@@ -1,20 +1,28 @@
 #!/usr/bin/env bash
-# Slack of the changed counters before and after a change, every mode and corner
-# Usage: scripts/change_timing.sh BASE_DB BASE_SPEF_PREFIX CHANGE_DB CHANGE_SPEF_PREFIX REPORT
+# Slack of the changed paths before and after a change, every mode and corner
+# Usage: scripts/change_timing.sh BASE_DB BASE_SPEF_PREFIX CHANGE_DB CHANGE_SPEF_PREFIX PINS_FILE NETS REPORT
+# PINS_FILE holds the changed paths' end pins, a pattern a line; NETS matches
+# the nets that only the change has.
 set -euo pipefail
 cd "$(dirname "$0")/.."
-if [ $# -ne 5 ]; then
-  echo "usage: scripts/change_timing.sh BASE_DB BASE_SPEF_PREFIX CHANGE_DB CHANGE_SPEF_PREFIX REPORT" >&2
+if [ $# -ne 7 ]; then
+  echo "usage: scripts/change_timing.sh BASE_DB BASE_SPEF_PREFIX CHANGE_DB CHANGE_SPEF_PREFIX PINS_FILE NETS REPORT" >&2
   exit 2
 fi
 declare -A databases=([before]=$1 [after]=$3)
 declare -A prefixes=([before]=$2 [after]=$4)
-report=$5
+pins_file=$5
+change_pattern=$6
+report=$7
 modes="func shift capture"
 corners="slow fast"
 hold_margin=${PDAF_HOLD_MARGIN:-0.05}
 
 # inputs
+if [ ! -s "$pins_file" ]; then
+  echo "change timing: no changed pins in $pins_file" >&2
+  exit 1
+fi
 for label in before after; do
   if [ ! -f "${databases[$label]}" ]; then
     echo "change timing: no database ${databases[$label]} ($label)" >&2
@@ -45,7 +53,7 @@ finish_session() {
 for label in before after; do
   change_nets=""
   if [ $label = after ]; then
-    change_nets='eco_sat_*'
+    change_nets=$change_pattern
   fi
   for mode in $modes; do
     for corner in $corners; do
@@ -53,7 +61,7 @@ for label in before after; do
         finish_session
       done
       PDAF_DB=${databases[$label]} PDAF_MODE=$mode PDAF_CORNER=$corner \
-        PDAF_SPEF=${prefixes[$label]}$corner.spef PDAF_CHANGE_NETS=$change_nets \
+        PDAF_SPEF=${prefixes[$label]}$corner.spef PDAF_CHANGE_PINS=$pins_file PDAF_CHANGE_NETS=$change_nets \
         PDAF_TIMING_RESULT=$work/$label.$mode.$corner.txt \
         PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/ihp-sg13g2} \
         SRAM_DIR=${SRAM_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram} \
@@ -87,10 +95,10 @@ figure() {
 }
 
 # table
-columns=("counter setup" "counter hold" "eco_sat nets setup" "eco_sat nets hold" "design setup" "design hold")
-format="%-8s  %-7s  %-6s  %13s  %13s  %18s  %17s  %12s  %12s\n"
-rule=$(printf "$format" ======== ======= ====== ============= ============= \
-  ================== ================= ============ ============)
+columns=("changed setup" "changed hold" "change nets setup" "change nets hold" "design setup" "design hold")
+format="%-8s  %-7s  %-6s  %13s  %12s  %17s  %16s  %12s  %11s\n"
+rule=$(printf "$format" ======== ======= ====== ============= ============ \
+  ================= ================ ============ ===========)
 rows=()
 bad=0
 for label in before after; do
@@ -139,8 +147,8 @@ mkdir -p "$(dirname "$report")"
   echo
   echo "- before: ${databases[before]}, parasitics ${prefixes[before]}CORNER.spef"
   echo "- after: ${databases[after]}, parasitics ${prefixes[after]}CORNER.spef"
-  echo '- counter: paths to the D pins of ``u_input.rows_dropped[*]`` and ``u_input.rows_discarded[*]``'
-  echo '- eco_sat nets: paths through any net named ``eco_sat_*``, which only the database after the change has'
+  echo "- changed: paths to the $(grep -c . "$pins_file") pin patterns of $pins_file"
+  echo "- change nets: paths through any net named \`\`$change_pattern\`\`, which only the database after the change has"
   echo '- design: worst path of the whole design in that mode and corner'
   echo
   echo "$rule"

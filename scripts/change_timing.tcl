@@ -1,13 +1,14 @@
-# Worst slack of the counters, the change's nets and the design, one mode and corner a session
+# Worst slack of the changed paths, the change's nets and the design, one mode and corner a session
 
 source [file join [file dirname [info script]] .. flow stage.tcl]
 
-set database [stage_env PDAF_DB build/saturate/flow/6_final.odb]
+set database [stage_env PDAF_DB build/change/flow/6_final.odb]
 set mode [stage_env PDAF_MODE func]
 set corner [stage_env PDAF_CORNER slow]
 set spef [stage_env PDAF_SPEF [file rootname $database]_$corner.spef]
-set result [stage_env PDAF_TIMING_RESULT build/saturate/flow/reports/change_timing_${mode}_$corner.txt]
-foreach file [list $database $spef] {
+set result [stage_env PDAF_TIMING_RESULT build/change/flow/reports/change_timing_${mode}_$corner.txt]
+set pins_file [stage_env PDAF_CHANGE_PINS build/change/changed_pins.txt]
+foreach file [list $database $spef $pins_file] {
   if {![file exists $file]} {
     error "change timing: no $file"
   }
@@ -32,13 +33,19 @@ proc worst_path {label query side} {
   return [format %+.6f $worst]
 }
 
-# counter data pins
-set counter_pins [get_pins -quiet {u_input.rows_dropped[*]$_DFFE_PN0P_/D u_input.rows_discarded[*]$_DFFE_PN0P_/D}]
-if {[llength $counter_pins] != 32} {
-  error "change timing: [llength $counter_pins] counter D pins in $database, not 32"
+# changed paths' ends
+set channel [open $pins_file]
+set changed_pins {}
+foreach pattern [split [string trim [read $channel]] "\n"] {
+  set pins [get_pins -quiet $pattern]
+  if {[llength $pins] == 0} {
+    error "change timing: no pin $pattern of $pins_file in $database"
+  }
+  lappend changed_pins {*}$pins
 }
-set counter_setup [worst_path "to the counters" [list -to $counter_pins] max]
-set counter_hold [worst_path "to the counters" [list -to $counter_pins] min]
+close $channel
+set changed_setup [worst_path "to the changed pins" [list -to $changed_pins] max]
+set changed_hold [worst_path "to the changed pins" [list -to $changed_pins] min]
 
 # change nets
 # The database before the change has none of them, so its figures stay n/a.
@@ -65,7 +72,7 @@ foreach side {max min} {
 }
 lassign $design design_setup design_hold
 
-set line [list $counter_setup $counter_hold $change_setup $change_hold $design_setup $design_hold]
+set line [list $changed_setup $changed_hold $change_setup $change_hold $design_setup $design_hold]
 puts "change timing $mode $corner: [join $line { }]"
 file mkdir [file dirname $result]
 set channel [open $result w]

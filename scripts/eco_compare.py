@@ -400,8 +400,8 @@ def source_keys(model):
 
 def random_values(keys, width, seed):
     """Random source values in four bands of the vectors: even odds, mostly
-    ones, mostly zeros and three in four ones, so that wide conditions (a
-    counter at all ones, say) come up often enough to be seen."""
+    ones, mostly zeros and three in four ones, so that wide conditions (many
+    register bits at one at once, say) come up often enough to be seen."""
     rng = random.Random(seed)
     q = width // 4
     bands = [((1 << q) - 1) << (i * q) for i in range(4)]
@@ -685,7 +685,7 @@ def main():
         return eps
 
     # group the changed registers: one group holds registers that read each
-    # other's outputs (a counter's bits), so that one patch serves the group
+    # other's outputs, so that one patch serves the group
     cones = {k: fanin_nets(base, data_nets(base, k)) for k in changed}
     q_net = {}
     for n, key in base.sources.items():

@@ -289,6 +289,7 @@ def main():
     parser.add_argument("--margin", type=float, required=True)
     parser.add_argument("--slew-limit", type=float, default=0.6)
     parser.add_argument("--candidates", type=int, default=7)
+    parser.add_argument("--net-prefix", default="eco", help="start of the new nets' names")
     parser.add_argument("--out", required=True)
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
@@ -305,7 +306,7 @@ def main():
         return 1
     load_ff = 5 * liberty.pin_cap("sg13g2_and2_2", "A")
     reach, reach_delay, reach_repeater = derive_reach(liberty, budget, args.slew_limit, load_ff)
-    print(f"eco map: budget {budget_slack:.3f} ns setup slack of the counters' paths at the slow corner, "
+    print(f"eco map: budget {budget_slack:.3f} ns setup slack of the changed paths at the slow corner, "
           f"less {args.margin:.3f} ns margin, is {budget:.3f} ns")
     print(f"eco map: reach {reach:.0f} um: one spare AND2 at that distance adds {reach_delay:.3f} ns "
           f"to an enable path{' with a buf_4 repeater' if reach_repeater else ''}")
@@ -348,7 +349,7 @@ def main():
     order = sorted(range(len(situation["patches"])), key=lambda i: situation["patches"][i]["kind"] == "cube")
     for index in order:
         patch = situation["patches"][index]
-        prefix = f"eco_sat_g{index}"
+        prefix = f"{args.net_prefix}_g{index}"
         loads = patch["moved"]
         load_points = [where(f"{l['inst']}/{l['pin']}") for l in loads]
         if patch["kind"] == "cube":

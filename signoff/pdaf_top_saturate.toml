@@ -1,148 +1,0 @@
-include = "signoff/pdaf_top.limits.toml"
-design = "build/saturate/design.json"
-patience = 3
-
-# release 1.3: saturating input counters, a metal-only change on release 1.1's routed database
-[files]
-synth = "build/saturate/1_synth.v"
-odb = "build/saturate/flow/6_final.odb"
-gds = "build/saturate/flow/6_final.gds"
-
-[frozen]
-start = "build/flow/6_final.odb"
-keep = ["base_layers", "placement", "ports", "pins", "outline", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the change's wiring stays on Metal1 to Metal3 with Via1 and Via2"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/pdaf_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pdaf_top.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/pdaf_top.sdc"]
-
-# clk_core and clk_rd keep running in shift and clock the OCC synchronisers
-[[timing.clock]]
-name = "clk_core"
-modes = ["shift"]
-period_ns = 8.474
-uncertainty_ns = [0.05, 0.255]
-
-[[timing.clock]]
-name = "clk_rd"
-modes = ["shift"]
-period_ns = 8.333
-uncertainty_ns = [0.05, 0.25]
-
-# reset bypass in test modes
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_rd_n", "rst_reg_n"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronisers, so the tester drives every reset pin directly while scan_clk is stopped"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_rd_n"]
-to = ["u_occ_core.*", "u_occ_rd.*"]
-modes = ["func"]
-reason = "the OCC flops take the raw reset so that the clocks run during a reset. In func their reset state (gate open, mux on the functional clock) is the state they hold, so the release moves only the test_occ synchroniser, whose second stage absorbs it"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_rd_n", "rst_reg_n"]
-modes = ["func"]
-reason = "each reset port is asserted and released through a two-flop synchroniser on its own clock"
-
-# OCC capture enables
-[[crossing]]
-scheme = "synchroniser"
-from = ["test_occ_core", "test_occ_rd"]
-reason = "outside pins, synchronised on the raw functional clock inside each OCC"
-
-# levels and handshake requests and acknowledges
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.cfg_enable", "u_regs.gain_req", "u_compensate.gain_ack", "u_regs.snap_core_req", "u_snap_core.ack", "u_regs.snap_rd_req", "u_snap_rd.ack", "u_accumulate.core_busy", "u_input.row_req", "u_accumulate.row_ack"]
-reason = "levels and four-phase handshake signals, each driven from a flop and taken by one pdaf_sync in the receiving domain"
-
-# data held by a synchronised handshake
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.cfg_band_rows", "u_regs.cfg_frame_rows", "u_regs.cfg_black_level"]
-reason = "configuration changes only while cfg_enable is low, and each domain copies it when its synchronised enable rises"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.gain_index", "u_regs.gain_word"]
-reason = "held while gain_req is high, and written only after the core has seen the synchronised request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_snap_core.data_out", "u_snap_rd.data_out"]
-reason = "snapshot registers are held while their acknowledge is high, and read only after the register domain has seen the synchronised acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_input.row_req_data", "u_input.row_req_first", "u_input.row_req_last"]
-reason = "row flags are held while row_req is high, and latched only when the core takes the synchronised request"
-
-[[inserted]]
-hold = { test_se = 0 }
-ports = ["test_si*", "test_so*"]
-stage = "layout"
-reason = "scan flops and chains are inserted and stitched in the flow, and test_se low gives functional mode"
-
-# register port bits that the register map leaves unused
-[[allow]]
-what = "constant_output"
-names = ["reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[29]", "reg_rdata[31]"]
-reason = "no register holds bits 24 to 31, and the ID value 0x50444146 has only bits 28 and 30 set among them, so these read bits are always 0"
-
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the widest writable field is GAIN_LO and GAIN_HI at bits 23 to 0, so write data bits 24 to 31 are ignored"
-
-# Frozen figures of a metal-only change. The 43 rerouted nets are those whose
-# pins change: 17 new nets, 17 that gain a branch (two of them also lose
-# loads), one that only loses loads, and the eight spare tie nets that give up
-# inputs and are routed again among their remaining pins.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 43
-
-# release 1.1's wrapping counters, planted in the patched copy
-[[fault]]
-patch = "tests/faults/saturate_wraps.patch"
-fails = "bench:run/test=saturate"
