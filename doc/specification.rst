@@ -273,6 +273,34 @@ The readout launches pixel data on a clock whose insertion it builds to 2.7 ns. 
 
 clk_reg is built the same way, with delay at its root to about 2.4 ns on the clock-tree stage's placement estimate, which routed reads 2.0 to 2.1 ns (signoff_rebuild_2 in runs/). In test, scan_clk reaches clk_reg's registers and clk_core's flops and macros through both trees, and the gain table's inputs come from clk_reg registers, so a short clk_reg tree would cost hold there and put the clk_reg chain's scan-out far from the mean arrival. Each raw clock port drives a single buffer beside its pin; the OCC's registers on the raw clock hang on buffers below it, eight loads at most.
 
+Clock gating
+------------
+
+Release 1.1 spent 20.53 mW on the workload run, and three quarters of it was clock: the flops' clock pins (10.1 mW of flop internal power) and the leaf buffers that drive them (5.5 mW). A flop on a free-running clk_core costs about 4.9 uW at the typical corner, and one behind a gate that is open an eighth of the time about 1 uW. Release 2.0 therefore puts the register banks that load rarely behind gates of their own and builds the leaf levels from smaller buffers. Power is judged on sign-off's workload run, with the limit of 17.4 mW.
+
+Every gate is a ``pdaf_clock_gate`` (``sg13g2_slgcp_1``) with its test enable on ``test_se``, so it is open in shift and follows its functional enable in capture. Each enable is logic of the gate's own domain, and each also opens the gate while its domain is in reset, because a simulator applies an asynchronous clear only on an edge and the bench starts in reset. Every register behind a gate keeps its own load condition. A gate therefore never changes what a register holds: it only stops edges in cycles where the register would have held its value. The load conditions can't be dropped, because ``test_se`` opens every gate and the RTL, which has no scan chains, must still step exactly once a pulse in shift.
+
+===================================  ========  ================================================  =========================================================================================================  =====
+gate                                 clock     enable                                            registers                                                                                                  flops
+===================================  ========  ================================================  =========================================================================================================  =====
+``u_correlate.u_gate_control``       clk_core  ``busy | band_start``                             band sequencer, read addresses, left and right words, window minimum, curve writes, header, band counters  333
+``u_stream.u_gate_words``            clk_core  ``next_valid | fetched``                          skid FIFO, read-data register, ``crv_data`` and ``crv_last``                                               197
+``u_snap_core.g_gated.u_gate_data``  clk_core  ``capture``                                       core status snapshot                                                                                       64
+``u_accumulate.u_gate_band``         clk_core  ``enable_rise | execute | close_band | present``  band length, open-band counts, closed and presented band records                                           83
+``u_accumulate.u_gate_count``        clk_core  ``take_row | core_busy | row_done``               row cycle counter, ``ROW_CYCLES``, ``ROWS_ACCEPTED``                                                       48
+``u_regs.u_gate_config``             clk_reg   a register write, or the gain index's increment   configuration, gain index, gain words, refused flag                                                        91
+``u_regs.u_gate_word``               clk_reg   the gain write's request                          gain index and word held for the core                                                                      57
+``u_regs.u_gate_read``               clk_reg   an access's start, or its handshake's end         ``reg_rdata``                                                                                              32
+===================================  ========  ================================================  =========================================================================================================  =====
+
+The accumulator's two word-register gates (``u_gate_left`` and ``u_gate_right``) keep their place and open on ``comp_valid`` instead of the pipeline enable, since those registers load on one cycle of two.
+
+The stream's output register is the one exception to "load rarely". ``crv_ready`` arrives within the cycle (4.2 ns input delay), so its hold condition must stay in the register's own logic: a gate opened ahead of a transfer would overwrite a held word, and one opened only after ``crv_ready`` would halve the stream's rate. Its gate opens whenever the stream has a word to offer, which covers every load, and the hold on ``crv_ready`` stays in front of the flops.
+
+Some registers stay on the free-running clock. The input unit's port registers, its beat, row and frame state and its handshake flops must see every cycle, since their enable would have to be known a cycle before the event that loads them: gated, beat 0 of every PD row would be lost, and a missed release would drop every second row. The whole input unit therefore stays as it is, and clk_rd gets no new gate (its latest pin was at 2.503 ns, and a gate level costs about 0.24 ns). Every synchroniser stays free. The correlator's lane snapshots load and shift on 33 cycles of 128 and already sit behind the lane-group gates, which are open about 13% of the workload, so a second level there would save under 0.4 mW on branches that already spend 0.95 ns of their 1.0 ns. The macro enables are already set only on access cycles (the accumulator banks about 12% of the workload, the gain table on compensation reads and register-port writes, the curve memory 6%), so they are left as they are.
+
+On clk_core each new gate sits at the regional tap nearest its registers, in place of the tap-level buffer, with the same three fanout-8 levels below it as every other branch, and branch means are then padded to the latest as before. A tap drives eight branches at most, so a gate that would make a ninth moves to the nearest tap with room. On clk_reg each gate sits beside the head buffer, in its place, with three levels of its own. The bottom leaf level is ``sg13g2_buf_4`` and the two above it ``sg13g2_buf_8``, in place of ``sg13g2_buf_8`` and ``sg13g2_buf_16``: eight flops and their wires load a bottom buffer with about 50 fF, where ``sg13g2_buf_4`` gives a 70 ps edge at the typical corner against the 150 ps limit. The insertion budget is unchanged: 2.7 ns on clk_core and clk_rd in func and capture, and 0.6 ns of skew within each domain.
+
 Port budgets
 ------------
 

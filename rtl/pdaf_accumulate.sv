@@ -111,6 +111,8 @@ module pdaf_accumulate (
   logic        corr_bank;
   logic        corr_bank_now;
   logic        free_tail;
+  logic        band_clock;
+  logic        count_clock;
 
   // row in progress
   logic        row_active;
@@ -171,16 +173,18 @@ module pdaf_accumulate (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_enable <= 1'b0;
+    end else if (!enable_sync) begin
+      core_enable <= 1'b0;
+    end else if (enable_rise) begin
+      core_enable <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge band_clock or negedge rst_n) begin
+    if (!rst_n) begin
       rows_limit <= 8'd0;
-    end else begin
-      if (!enable_sync) begin
-        core_enable <= 1'b0;
-      end else if (enable_rise) begin
-        core_enable <= 1'b1;
-      end
-      if (enable_rise) begin
-        rows_limit <= cfg_band_rows | {7'd0, cfg_band_rows == 8'd0};
-      end
+    end else if (enable_rise) begin
+      rows_limit <= cfg_band_rows | {7'd0, cfg_band_rows == 8'd0};
     end
   end
 
@@ -248,14 +252,21 @@ module pdaf_accumulate (
   assign close_band = close_early | close_late;
   assign close_end = close_late ? row_last : ~cur_first;
 
+  // Clock of the band's counts and of the closed and presented band records. Each
+  // of them loads on one of these events and keeps its own load condition. Open
+  // during reset too, so that a simulator applies the clear on an edge.
+  pdaf_clock_gate u_gate_band (
+    .clk         (clk),
+    .enable      (enable_rise | execute | close_band | present | ~rst_n),
+    .test_enable (test_se),
+    .clk_gated   (band_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       synced <= 1'b0;
       band_open <= 1'b0;
       acc_bank <= 1'b0;
-      open_rows <= 8'd0;
-      band_count <= 8'd0;
-      frame_count <= 8'd0;
     end else begin
       if (enable_rise) begin
         synced <= 1'b0;
@@ -274,7 +285,15 @@ module pdaf_accumulate (
       if (close_band) begin
         acc_bank <= ~acc_bank;
       end
+    end
+  end
 
+  always_ff @(posedge band_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      open_rows <= 8'd0;
+      band_count <= 8'd0;
+      frame_count <= 8'd0;
+    end else begin
       if (start) begin
         open_rows <= new_band ? 8'd1 : open_rows + 8'd1;
       end
@@ -297,11 +316,28 @@ module pdaf_accumulate (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       closed_wait <= 1'b0;
+      band_ready <= 1'b0;
+    end else begin
+      if (close_band) begin
+        closed_wait <= 1'b1;
+      end else if (present) begin
+        closed_wait <= 1'b0;
+      end
+
+      if (present) begin
+        band_ready <= 1'b1;
+      end else if (band_taken) begin
+        band_ready <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge band_clock or negedge rst_n) begin
+    if (!rst_n) begin
       closed_rows <= 8'd0;
       closed_number <= 8'd0;
       closed_frame <= 8'd0;
       closed_end <= 1'b0;
-      band_ready <= 1'b0;
       band_bank <= 1'b0;
       band_rows <= 8'd0;
       band_number <= 8'd0;
@@ -309,24 +345,18 @@ module pdaf_accumulate (
       band_frame_end <= 1'b0;
     end else begin
       if (close_band) begin
-        closed_wait <= 1'b1;
         closed_rows <= open_rows;
         closed_number <= band_count;
         closed_frame <= frame_count;
         closed_end <= close_end;
-      end else if (present) begin
-        closed_wait <= 1'b0;
       end
 
       if (present) begin
-        band_ready <= 1'b1;
         band_bank <= ~acc_bank;
         band_rows <= closed_rows;
         band_number <= closed_number;
         band_frame <= closed_frame;
         band_frame_end <= closed_end;
-      end else if (band_taken) begin
-        band_ready <= 1'b0;
       end
     end
   end
@@ -363,9 +393,6 @@ module pdaf_accumulate (
       add_b_right <= 1'b0;
       row_last <= 1'b0;
       core_busy <= 1'b0;
-      cycle_count <= 16'd0;
-      row_cycles <= 16'd0;
-      rows_accepted <= 16'd0;
     end else begin
       row_start <= start;
 
@@ -387,7 +414,25 @@ module pdaf_accumulate (
       end else if (row_done) begin
         core_busy <= 1'b0;
       end
+    end
+  end
 
+  // Clock of the row counters. A row taken while another is active runs after
+  // the first row's end has cleared core_busy, so its end opens the gate too, as
+  // does reset.
+  pdaf_clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (take_row | core_busy | row_done | ~rst_n),
+    .test_enable (test_se),
+    .clk_gated   (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= 16'd0;
+      row_cycles <= 16'd0;
+      rows_accepted <= 16'd0;
+    end else begin
       if (take_row) begin
         cycle_count <= 16'd1;
       end else if (core_busy) begin
@@ -403,8 +448,8 @@ module pdaf_accumulate (
 
   // Pipeline clocks, also open while the correlator reads a bank. The banks sit
   // in two strips 1,100 um apart, so each bank's read registers and each side's
-  // word registers get a gate of their own with the same enable, which keeps
-  // every gated branch of the clock tree beside its macro.
+  // word registers get a gate of their own, which keeps every gated branch of the
+  // clock tree beside its macro.
   assign pipe_enable = row_active | corr_busy | free_tail;
 
   pdaf_clock_gate u_gate_left_a (
@@ -421,9 +466,12 @@ module pdaf_accumulate (
     .clk_gated   (clk_left_b)
   );
 
+  // The word registers load when a compensated word arrives. They keep their load
+  // condition, since test_se opens every gate and the logic must still step
+  // exactly once a pulse in shift.
   pdaf_clock_gate u_gate_left (
     .clk         (clk),
-    .enable      (pipe_enable),
+    .enable      (comp_valid),
     .test_enable (test_se),
     .clk_gated   (clk_left)
   );
@@ -444,7 +492,7 @@ module pdaf_accumulate (
 
   pdaf_clock_gate u_gate_right (
     .clk         (clk),
-    .enable      (pipe_enable),
+    .enable      (comp_valid),
     .test_enable (test_se),
     .clk_gated   (clk_right)
   );

@@ -109,6 +109,7 @@ module pdaf_correlate #(
   logic [23:0] left_selected;
   logic [23:0] right_selected;
 
+  logic        control_clock;
   logic [GROUPS-1:0] group_clock;
   logic [23:0] group_left [GROUPS];
   logic [GROUPS-1:0] group_restart;
@@ -139,15 +140,33 @@ module pdaf_correlate #(
     if (!rst_n) begin
       busy <= 1'b0;
       band_taken <= 1'b0;
-      curves_header <= '0;
     end else begin
       band_taken <= band_start;
       if (band_start) begin
         busy <= 1'b1;
-        curves_header <= {7'd0, band_frame_end, band_frame, band_number, band_rows};
       end else if (band_done) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  // Clock of the band's sequencer, data and counters. Every register on it
+  // loads only in the cycle of band_start or while busy, so each keeps its
+  // own load condition and sees the same values as on the free clock. The gate
+  // also opens during reset, because a simulator applies an asynchronous clear
+  // only on an edge, and a bench that starts in reset gives none.
+  pdaf_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (busy | band_start | ~rst_n),
+    .test_enable (test_se),
+    .clk_gated   (control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      curves_header <= '0;
+    end else if (band_start) begin
+      curves_header <= {7'd0, band_frame_end, band_frame, band_number, band_rows};
     end
   end
 
@@ -162,7 +181,7 @@ module pdaf_correlate #(
   end
 
   // counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       band_timer <= '0;
       band_cycles <= '0;
@@ -189,7 +208,7 @@ module pdaf_correlate #(
   assign next_right_bin = next_window_base + (next_run[0] && (PASSES > 1) ? LANE_SPAN : 12'd0) - 12'd16;
   assign next_left_bin = next_window_base - LEFT_LAG;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       issuing <= 1'b0;
       run <= '0;
@@ -252,7 +271,7 @@ module pdaf_correlate #(
   // so its high bin is selected from a held copy once the next word has arrived.
   assign left_read_bin = left_bin[11:1] + 11'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       corr_rd_addr_l <= '0;
       corr_rd_addr_r <= '0;
@@ -262,7 +281,7 @@ module pdaf_correlate #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       left_word <= '0;
       right_word <= '0;
@@ -272,7 +291,8 @@ module pdaf_correlate #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // left_word changes only while busy, so the copy has caught up before the gate closes
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       left_high_hold <= '0;
     end else begin
@@ -368,7 +388,7 @@ module pdaf_correlate #(
   end
 
   // window minimum
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       curve_index <= '0;
       minimum_value <= '0;
@@ -391,10 +411,16 @@ module pdaf_correlate #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cw_en <= 1'b0;
+    end else begin
+      cw_en <= emit_value || emit_minimum || emit_shift;
+    end
+  end
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n) begin
       cw_addr <= '0;
       cw_data <= '0;
     end else begin
-      cw_en <= emit_value || emit_minimum || emit_shift;
       if (band_start) begin
         cw_addr <= '0;
       end else if (cw_en) begin

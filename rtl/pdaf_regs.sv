@@ -6,6 +6,7 @@
 module pdaf_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_se,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [9:0]  reg_addr,
@@ -85,6 +86,12 @@ module pdaf_regs (
   logic [31:0] read_value;
   logic [15:0] core_field;
   logic [15:0] rd_field;
+  logic        gain_advance;
+  logic        gain_load;
+  logic        read_done;
+  logic        config_clock;
+  logic        word_clock;
+  logic        read_clock;
 
   // port registers, only the write bits that a register holds
   always_ff @(posedge clk or negedge rst_n) begin
@@ -185,7 +192,6 @@ module pdaf_regs (
       use_gain <= 1'b0;
       use_core <= 1'b0;
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
       gain_req <= 1'b0;
       snap_core_req <= 1'b0;
       snap_rd_req <= 1'b0;
@@ -200,7 +206,6 @@ module pdaf_regs (
               state <= REQUEST;
             end else begin
               reg_ack <= 1'b1;
-              reg_rdata <= read_value;
               state <= DONE;
             end
           end
@@ -221,12 +226,6 @@ module pdaf_regs (
             gain_req <= 1'b0;
             snap_core_req <= 1'b0;
             snap_rd_req <= 1'b0;
-            if (use_gain)
-              reg_rdata <= 32'd0;
-            else if (use_core)
-              reg_rdata <= {16'd0, core_field};
-            else
-              reg_rdata <= {16'd0, rd_field};
             state <= FINISH;
           end
         end
@@ -247,8 +246,44 @@ module pdaf_regs (
     end
   end
 
+  // Read data, loaded as an access starts and as a handshake ends. This gate and
+  // the next also open during reset, so that a simulator applies the clear.
+  assign read_done = (state == RELEASE) & handshake_ack;
+
+  pdaf_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (start | read_done | ~rst_n),
+    .test_enable (test_se),
+    .clk_gated   (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else if (start) begin
+      if (~(gain_commit | core_read | rd_read))
+        reg_rdata <= read_value;
+    end else if (read_done) begin
+      if (use_gain)
+        reg_rdata <= 32'd0;
+      else if (use_core)
+        reg_rdata <= {16'd0, core_field};
+      else
+        reg_rdata <= {16'd0, rd_field};
+    end
+  end
+
   // register writes
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign gain_advance = (state == FINISH) & use_gain & ~handshake_ack;
+
+  pdaf_clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      ((start & write_q) | gain_advance | ~rst_n),
+    .test_enable (test_se),
+    .clk_gated   (config_clock)
+  );
+
+  always_ff @(posedge config_clock or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable <= 1'b0;
       cfg_band_rows <= 8'd8;
@@ -298,15 +333,24 @@ module pdaf_regs (
       end
 
       // next gain word once the core has written this one
-      if ((state == FINISH) & use_gain & ~handshake_ack)
+      if (gain_advance)
         gain_next <= gain_next + 9'd1;
     end
   end
 
   // The word held for the core has no reset, so a register reset in the middle of
   // a gain write cannot change the index or data while the core still sees the request.
-  always_ff @(posedge clk) begin
-    if ((state == REQUEST) & settled & ~handshake_ack & use_gain) begin
+  assign gain_load = (state == REQUEST) & settled & ~handshake_ack & use_gain;
+
+  pdaf_clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (gain_load),
+    .test_enable (test_se),
+    .clk_gated   (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    if (gain_load) begin
       gain_index <= gain_next;
       gain_word <= {gain_high, gain_low};
     end

@@ -4,10 +4,15 @@
 // taken flag and the data have no functional reset, so a request that is still
 // high when a reset ends gets back the snapshot already taken for it.
 module pdaf_snapshot #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter bit GATED = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  // unused where the data runs on the free clock
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic             test_se,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic             req,
   output logic             ack,
   input  logic [WIDTH-1:0] data_in,
@@ -29,11 +34,31 @@ module pdaf_snapshot #(
 
   assign capture = live & req_sync & ~taken;
 
-  // taken flag and data
+  // taken flag
   always_ff @(posedge clk) begin
     taken <= req_sync & (taken | capture);
-    if (capture)
-      data_out <= data_in;
+  end
+
+  // data, behind a gate of its own where the snapshot is wide
+  if (GATED) begin : g_gated
+    logic data_clock;
+
+    pdaf_clock_gate u_gate_data (
+      .clk         (clk),
+      .enable      (capture),
+      .test_enable (test_se),
+      .clk_gated   (data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      if (capture)
+        data_out <= data_in;
+    end
+  end else begin : g_free
+    always_ff @(posedge clk) begin
+      if (capture)
+        data_out <= data_in;
+    end
   end
 
   // acknowledge

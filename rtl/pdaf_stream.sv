@@ -6,6 +6,7 @@
 module pdaf_stream (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_se,
 
   input  logic        cw_en,
   input  logic [8:0]  cw_addr,
@@ -58,6 +59,7 @@ module pdaf_stream (
   logic        next_valid;
   logic [31:0] next_data;
   logic        next_last;
+  logic        word_clock;
 
   // curve memory pins
   assign cm_cs = cw_en || read_request;
@@ -115,9 +117,21 @@ module pdaf_stream (
     end
   end
 
-  // We register the macro output every cycle with no logic in front of it, because the
-  // read data arrives late in the cycle. Its valid flag follows the read one cycle behind.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock of the word registers, open while a word is fetched or waits to leave. The
+  // output register keeps its hold on crv_ready, which arrives late in the cycle, so a
+  // held word stays put whether or not the gate is open. The gate also opens during
+  // reset, so that a simulator applies the clear, which it does only on an edge.
+  pdaf_clock_gate u_gate_words (
+    .clk         (clk),
+    .enable      (next_valid | fetched | ~rst_n),
+    .test_enable (test_se),
+    .clk_gated   (word_clock)
+  );
+
+  // We register the macro output with no logic in front of it, because the read data
+  // arrives late in the cycle. Its valid flag follows the read one cycle behind, and the
+  // word is used only while that flag is high.
+  always_ff @(posedge word_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin
@@ -147,7 +161,7 @@ module pdaf_stream (
 
   // The slot at the write pointer is always free when a word arrives, so we write it even
   // when the word goes straight to the output register.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge word_clock or negedge rst_n) begin
     if (!rst_n) begin
       fifo <= '0;
     end else if (read_valid) begin
@@ -178,14 +192,18 @@ module pdaf_stream (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       crv_valid <= 1'b0;
-      crv_data <= '0;
-      crv_last <= 1'b0;
     end else if (crv_ready || !crv_valid) begin
       crv_valid <= next_valid;
-      if (next_valid) begin
-        crv_data <= next_data;
-        crv_last <= next_last;
-      end
+    end
+  end
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      crv_data <= '0;
+      crv_last <= 1'b0;
+    end else if ((crv_ready || !crv_valid) && next_valid) begin
+      crv_data <= next_data;
+      crv_last <= next_last;
     end
   end
 

@@ -212,6 +212,7 @@ module pdaf_top #(
   pdaf_regs u_regs (
     .clk             (reg_clk),
     .rst_n           (reg_rst_n),
+    .test_se         (test_se),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
@@ -235,9 +236,10 @@ module pdaf_top #(
     .core_busy       (core_busy)
   );
 
-  pdaf_snapshot #(.WIDTH(64)) u_snap_core (
+  pdaf_snapshot #(.WIDTH(64), .GATED(1'b1)) u_snap_core (
     .clk      (core_clk),
     .rst_n    (core_rst_n),
+    .test_se  (test_se),
     .req      (snap_core_req),
     .ack      (snap_core_ack),
     .data_in  (core_status),
@@ -247,6 +249,7 @@ module pdaf_top #(
   pdaf_snapshot #(.WIDTH(32)) u_snap_rd (
     .clk      (rd_clk),
     .rst_n    (rd_rst_n),
+    .test_se  (test_se),
     .req      (snap_rd_req),
     .ack      (snap_rd_ack),
     .data_in  (rd_status),
@@ -462,6 +465,7 @@ module pdaf_top #(
   pdaf_stream u_stream (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .test_se       (test_se),
     .cw_en         (cw_en),
     .cw_addr       (cw_addr),
     .cw_data       (cw_data),

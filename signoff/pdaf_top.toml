@@ -135,3 +135,11 @@ says = "CHAINS FAIL"
 [[fault]]
 patch = "tests/faults/lane_group_gate_stuck.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/counters_wrap.patch"
+fails = "bench:run/test=saturate"
+
+[[fault]]
+patch = "tests/faults/control_gate_late.patch"
+fails = "bench"
