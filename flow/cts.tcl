@@ -130,13 +130,18 @@ proc compact_groups {groups span} {
 }
 
 # Fanout-8 levels from a branch head down to its registers, the same depth on every branch
+# Cells of the bottom level and of the levels above it. Eight flops and their short
+# wires load a bottom buffer with about 50 fF, where buf_4 gives a 70 ps edge at the
+# typical corner at half of buf_8's internal power.
 set leaf_depth [stage_env PDAF_LEAF_DEPTH 3]
+set leaf_cell [stage_env PDAF_LEAF_CELL sg13g2_buf_4]
+set leaf_upper_cell [stage_env PDAF_LEAF_UPPER_CELL sg13g2_buf_8]
 set leaf_count 0
 proc build_leaves {head_net sinks} {
   set items $sinks
   for {set level 1} {$level <= $::leaf_depth} {incr level} {
     set count [expr {int(ceil([llength $items] / 8.0))}]
-    set cell [expr {$level == 1 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+    set cell [expr {$level == 1 ? $::leaf_cell : $::leaf_upper_cell}]
     set next {}
     set groups [split_groups $items $count]
     if {$level == 1 && [$head_net getName] in $::compact_heads} {
@@ -306,6 +311,76 @@ foreach kind {gates sinks macros} {
   }
 }
 
+# A tap drives eight branches at most (Liberty's fanout limit): one for each gate
+# and macro pin, and one for its free registers. Gates beyond that move to the
+# nearest tap with room, the one farthest from its own tap first.
+proc tap_branches {loads} {
+  set branches 0
+  set registers 0
+  foreach load $loads {
+    if {[lindex $load 0] eq "sinks"} {
+      set registers 1
+    } else {
+      incr branches
+    }
+  }
+  return [expr {$branches + $registers}]
+}
+
+proc tap_point {code} {
+  return [lrange [lsearch -index 0 -inline $::taps $code] 1 2]
+}
+
+set moved 1
+while {$moved} {
+  set moved 0
+  dict for {code loads} $tap_loads {
+    if {[tap_branches $loads] <= 8} {
+      continue
+    }
+    lassign [tap_point $code] tap_x tap_y
+    set farthest -1
+    set far_distance -1
+    foreach index [lsearch -all -index 0 $loads gates] {
+      lassign [lindex $loads $index] kind iterm x y
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$distance > $far_distance} {
+        set far_distance $distance
+        set farthest $index
+      }
+    }
+    if {$farthest < 0} {
+      error "tap $code has [tap_branches $loads] branches and no gate to move"
+    }
+    set load [lindex $loads $farthest]
+    set best ""
+    set best_distance -1
+    foreach tap $taps {
+      lassign $tap other other_x other_y
+      if {$other eq $code} {
+        continue
+      }
+      set other_loads [expr {[dict exists $tap_loads $other] ? [dict get $tap_loads $other] : {}}]
+      if {[tap_branches [concat $other_loads [list $load]]] > 8} {
+        continue
+      }
+      set distance [expr {abs([lindex $load 2] - $other_x) + abs([lindex $load 3] - $other_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best_distance $distance
+        set best $other
+      }
+    }
+    if {$best eq ""} {
+      error "no tap has room for gate [[[lindex $load 1] getInst] getName]"
+    }
+    dict set tap_loads $code [lreplace $loads $farthest $farthest]
+    dict lappend tap_loads $best $load
+    puts "clk_core: gate [[[lindex $load 1] getInst] getName] moved from tap $code to tap $best"
+    set moved 1
+    break
+  }
+}
+
 # Trunk from the OCC to the die centre on the upper metals
 set trunk_cell [stage_env PDAF_TRUNK_CELL sg13g2_buf_16]
 set tree_cell [stage_env PDAF_HTREE_CELL sg13g2_buf_16]
@@ -435,6 +510,13 @@ foreach domain {clk_rd clk_reg} {
       set branch [clock_buffer $name $head_cell $x $y $root]
       move_load $iterm $branch
       dict lappend domain_heads $domain [list [$block findInst $name] A]
+    } elseif {[regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
+      # a gate in place of the head buffer, with leaf levels of its own
+      place_at $inst $x $y
+      set gated [[$inst findITerm GCLK] getNet]
+      lappend builder_nets $gated
+      lappend compact_heads [$gated getName]
+      dict lappend domain_heads $domain [list $inst CLK]
     } else {
       move_load $iterm $head_net
     }

@@ -72,6 +72,16 @@ global_route -end_incremental -congestion_report_file $congestion_report
 
 # Antennas, with IHP's diode
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+
+# The last round of macro hold cells is not measured before the reroute, and the
+# reroute and the antenna jumpers moved macro pins again: with the counters of
+# release 1.3 folded in, u_rowbuf_l's B_ADDR[4] read -0.135 ns at the slow corner
+# after a last round that had read +0.005. Measure and repair them once more.
+repair_macro_hold global_route_final $hold_margin [stage_env PDAF_MACRO_HOLD_SETUP_GUARD 1.0] 2 -global_routing
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

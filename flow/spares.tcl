@@ -239,9 +239,51 @@ proc nearest_site {x y} {
   return $best
 }
 
-# Each round serves the farthest bin by a group at the placeable point nearest
-# it. A bin that no placeable point reaches is dropped with a warning, and the
-# spares check then reports its cells, so the loop ends.
+# Of the placeable points within reach of (x, y), the one farthest from every group
+# so far, nearest (x, y) among equals. Taking the nearest point alone put four groups
+# of release 1.1 within 60 um of each other, each just reaching a bin across a macro.
+proc reach_site {x y sites} {
+  set best ""
+  dict for {key spans} $::row_spans {
+    set site_y [expr {($key + 0.5) * $::spare_bin}]
+    set left_over [expr {$::planning_reach - abs($site_y - $y)}]
+    if {$left_over < 0} {
+      continue
+    }
+    foreach span $spans {
+      lassign $span low high
+      set from [expr {max($low + $::group_width / 2, $x - $left_over)}]
+      set to [expr {min($high - $::group_width / 2, $x + $left_over)}]
+      if {$from > $to} {
+        continue
+      }
+      set steps [expr {int(($to - $from) / $::spare_bin)}]
+      for {set step 0} {$step <= $steps + 1} {incr step} {
+        set site_x [expr {min($from + $step * $::spare_bin, $to)}]
+        set apart ""
+        foreach site $sites {
+          set distance [spare_distance $site_x $site_y {*}[lrange $site 1 2]]
+          if {$apart eq "" || $distance < $apart} {
+            set apart $distance
+          }
+        }
+        set offset [spare_distance $site_x $site_y $x $y]
+        if {$best eq "" || $apart > [lindex $best 0] + 1e-6 ||
+            (abs($apart - [lindex $best 0]) <= 1e-6 && $offset < [lindex $best 1])} {
+          set best [list $apart $offset $site_x $site_y]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    return [nearest_site $x $y]
+  }
+  return [lrange $best 1 3]
+}
+
+# Each round serves the farthest bin by a group within reach of it. A bin that no
+# placeable point reaches is dropped with a warning, and the spares check then
+# reports its cells, so the loop ends.
 set planning_reach [expr {$spare_reach - $spare_bin}]
 set added 0
 while 1 {
@@ -263,7 +305,7 @@ while 1 {
   if {[lindex $farthest 0] <= $planning_reach} {
     break
   }
-  lassign [nearest_site {*}[lrange $farthest 1 2]] offset site_x site_y
+  lassign [reach_site {*}[lrange $farthest 1 2] $sites] offset site_x site_y
   if {$offset > $planning_reach} {
     puts [format "spares: WARNING: no row within %.0f um of the bin at (%.0f, %.0f) um" \
       $planning_reach {*}[lrange $farthest 1 2]]
