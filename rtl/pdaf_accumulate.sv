@@ -112,6 +112,8 @@ module pdaf_accumulate (
   logic        corr_bank_now;
   logic        free_tail;
   logic        band_clock;
+  logic        rows_clock;
+  logic        number_clock;
   logic        count_clock;
 
   // row in progress
@@ -252,14 +254,30 @@ module pdaf_accumulate (
   assign close_band = close_early | close_late;
   assign close_end = close_late ? row_last : ~cur_first;
 
-  // Clock of the band's counts and of the closed and presented band records. Each
-  // of them loads on one of these events and keeps its own load condition. Open
-  // during reset too, so that a simulator applies the clear on an edge.
+  // Clocks of the band's counts and of the closed and presented band records,
+  // one for each place where they lie (by the core controller, by the band
+  // handoff, and by the correlator's header). Each register loads on one of its
+  // gate's events and keeps its own load condition. The gates also open during
+  // reset, so that a simulator applies the clear on an edge.
   pdaf_clock_gate u_gate_band (
     .clk         (clk),
     .enable      (enable_rise | execute | close_band | present | ~rst_n),
     .test_enable (test_se),
     .clk_gated   (band_clock)
+  );
+
+  pdaf_clock_gate u_gate_rows (
+    .clk         (clk),
+    .enable      (close_band | present | ~rst_n),
+    .test_enable (test_se),
+    .clk_gated   (rows_clock)
+  );
+
+  pdaf_clock_gate u_gate_number (
+    .clk         (clk),
+    .enable      (execute | close_band | present | ~rst_n),
+    .test_enable (test_se),
+    .clk_gated   (number_clock)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -291,13 +309,16 @@ module pdaf_accumulate (
   always_ff @(posedge band_clock or negedge rst_n) begin
     if (!rst_n) begin
       open_rows <= 8'd0;
+    end else if (start) begin
+      open_rows <= new_band ? 8'd1 : open_rows + 8'd1;
+    end
+  end
+
+  always_ff @(posedge number_clock or negedge rst_n) begin
+    if (!rst_n) begin
       band_count <= 8'd0;
       frame_count <= 8'd0;
     end else begin
-      if (start) begin
-        open_rows <= new_band ? 8'd1 : open_rows + 8'd1;
-      end
-
       if (execute && cur_first) begin
         band_count <= 8'd0;
       end else if (close_band) begin
@@ -334,29 +355,48 @@ module pdaf_accumulate (
 
   always_ff @(posedge band_clock or negedge rst_n) begin
     if (!rst_n) begin
-      closed_rows <= 8'd0;
-      closed_number <= 8'd0;
-      closed_frame <= 8'd0;
       closed_end <= 1'b0;
       band_bank <= 1'b0;
+    end else begin
+      if (close_band) begin
+        closed_end <= close_end;
+      end
+      if (present) begin
+        band_bank <= ~acc_bank;
+      end
+    end
+  end
+
+  always_ff @(posedge rows_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      closed_rows <= 8'd0;
       band_rows <= 8'd0;
-      band_number <= 8'd0;
-      band_frame <= 8'd0;
       band_frame_end <= 1'b0;
     end else begin
       if (close_band) begin
         closed_rows <= open_rows;
+      end
+      if (present) begin
+        band_rows <= closed_rows;
+        band_frame_end <= closed_end;
+      end
+    end
+  end
+
+  always_ff @(posedge number_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      closed_number <= 8'd0;
+      closed_frame <= 8'd0;
+      band_number <= 8'd0;
+      band_frame <= 8'd0;
+    end else begin
+      if (close_band) begin
         closed_number <= band_count;
         closed_frame <= frame_count;
-        closed_end <= close_end;
       end
-
       if (present) begin
-        band_bank <= ~acc_bank;
-        band_rows <= closed_rows;
         band_number <= closed_number;
         band_frame <= closed_frame;
-        band_frame_end <= closed_end;
       end
     end
   end

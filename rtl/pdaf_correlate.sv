@@ -109,7 +109,10 @@ module pdaf_correlate #(
   logic [23:0] left_selected;
   logic [23:0] right_selected;
 
-  logic        control_clock;
+  logic        band_active;
+  logic        sequence_clock;
+  logic        right_clock;
+  logic        curve_clock;
   logic [GROUPS-1:0] group_clock;
   logic [23:0] group_left [GROUPS];
   logic [GROUPS-1:0] group_restart;
@@ -150,19 +153,38 @@ module pdaf_correlate #(
     end
   end
 
-  // Clock of the band's sequencer, data and counters. Every register on it
-  // loads only in the cycle of band_start or while busy, so each keeps its
-  // own load condition and sees the same values as on the free clock. The gate
-  // also opens during reset, because a simulator applies an asynchronous clear
-  // only on an edge, and a bench that starts in reset gives none.
-  pdaf_clock_gate u_gate_control (
+  // Clocks of the band's sequencer, data and counters. Every register on them
+  // loads only in the cycle of band_start or while busy, so each keeps its own
+  // load condition and sees the same values as on the free clock. The gates
+  // also open during reset, because a simulator applies an asynchronous clear
+  // only on an edge, and a bench that starts in reset gives none. The registers
+  // lie in three places (the sequencer and left word by the south banks, the
+  // right word by the north banks, the curve writes by the curve memory), and
+  // each place has a gate of its own, so no gated branch spans the die.
+  assign band_active = busy | band_start | ~rst_n;
+
+  pdaf_clock_gate u_gate_sequence (
     .clk         (clk),
-    .enable      (busy | band_start | ~rst_n),
+    .enable      (band_active),
     .test_enable (test_se),
-    .clk_gated   (control_clock)
+    .clk_gated   (sequence_clock)
   );
 
-  always_ff @(posedge control_clock or negedge rst_n) begin
+  pdaf_clock_gate u_gate_right (
+    .clk         (clk),
+    .enable      (band_active),
+    .test_enable (test_se),
+    .clk_gated   (right_clock)
+  );
+
+  pdaf_clock_gate u_gate_curve (
+    .clk         (clk),
+    .enable      (band_active),
+    .test_enable (test_se),
+    .clk_gated   (curve_clock)
+  );
+
+  always_ff @(posedge curve_clock or negedge rst_n) begin
     if (!rst_n) begin
       curves_header <= '0;
     end else if (band_start) begin
@@ -181,7 +203,7 @@ module pdaf_correlate #(
   end
 
   // counters
-  always_ff @(posedge control_clock or negedge rst_n) begin
+  always_ff @(posedge sequence_clock or negedge rst_n) begin
     if (!rst_n) begin
       band_timer <= '0;
       band_cycles <= '0;
@@ -208,7 +230,7 @@ module pdaf_correlate #(
   assign next_right_bin = next_window_base + (next_run[0] && (PASSES > 1) ? LANE_SPAN : 12'd0) - 12'd16;
   assign next_left_bin = next_window_base - LEFT_LAG;
 
-  always_ff @(posedge control_clock or negedge rst_n) begin
+  always_ff @(posedge sequence_clock or negedge rst_n) begin
     if (!rst_n) begin
       issuing <= 1'b0;
       run <= '0;
@@ -271,7 +293,7 @@ module pdaf_correlate #(
   // so its high bin is selected from a held copy once the next word has arrived.
   assign left_read_bin = left_bin[11:1] + 11'd1;
 
-  always_ff @(posedge control_clock or negedge rst_n) begin
+  always_ff @(posedge sequence_clock or negedge rst_n) begin
     if (!rst_n) begin
       corr_rd_addr_l <= '0;
       corr_rd_addr_r <= '0;
@@ -281,18 +303,24 @@ module pdaf_correlate #(
     end
   end
 
-  always_ff @(posedge control_clock or negedge rst_n) begin
+  always_ff @(posedge sequence_clock or negedge rst_n) begin
     if (!rst_n) begin
       left_word <= '0;
-      right_word <= '0;
     end else if (read_pipe[3]) begin
       left_word <= corr_rd_data_l[47:0];
+    end
+  end
+
+  always_ff @(posedge right_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      right_word <= '0;
+    end else if (read_pipe[3]) begin
       right_word <= corr_rd_data_r[47:0];
     end
   end
 
   // left_word changes only while busy, so the copy has caught up before the gate closes
-  always_ff @(posedge control_clock or negedge rst_n) begin
+  always_ff @(posedge sequence_clock or negedge rst_n) begin
     if (!rst_n) begin
       left_high_hold <= '0;
     end else begin
@@ -388,7 +416,7 @@ module pdaf_correlate #(
   end
 
   // window minimum
-  always_ff @(posedge control_clock or negedge rst_n) begin
+  always_ff @(posedge curve_clock or negedge rst_n) begin
     if (!rst_n) begin
       curve_index <= '0;
       minimum_value <= '0;
@@ -416,7 +444,7 @@ module pdaf_correlate #(
     end
   end
 
-  always_ff @(posedge control_clock or negedge rst_n) begin
+  always_ff @(posedge curve_clock or negedge rst_n) begin
     if (!rst_n) begin
       cw_addr <= '0;
       cw_data <= '0;

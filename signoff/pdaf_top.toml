@@ -141,5 +141,5 @@ patch = "tests/faults/counters_wrap.patch"
 fails = "bench:run/test=saturate"
 
 [[fault]]
-patch = "tests/faults/control_gate_late.patch"
+patch = "tests/faults/band_gates_late.patch"
 fails = "bench"
