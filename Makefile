@@ -6,6 +6,8 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF_CONFIG := signoff/pdaf_top.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_SPEF_DIR := $(SIGNOFF_OUT)/parasitics
+# own checks that read sign-off's extraction in SIGNOFF_SPEF_DIR
+SIGNOFF_SPEF_CHECKS := occ-timed-sim clock-report reset-clear
 
 include flow/flow.mk
 include flow/backend.mk
@@ -39,9 +41,10 @@ OCC_NETLIST ?= $(FLOW_BUILD)/6_final.v
 occ-netlist-sim:
 	scripts/sim_occ_netlist.sh $(OCC_NETLIST)
 
-# OCC cells and the clock cells behind them with the final database's delays
+# OCC cells and the clock cells behind them with the final database's delays,
+# on sign-off's extraction
 occ-timed-sim:
-	scripts/sim_occ_timed.sh $(FLOW_BUILD)
+	scripts/sim_occ_timed.sh $(FLOW_BUILD) $(SIGNOFF_SPEF_DIR)
 
 # RESET_X_RTL: files that replace the RTL files of the same name
 RESET_X_RTL ?=
@@ -66,7 +69,8 @@ change-test:
 test ci: model-test change-test bench occ-sim reset-sim flow-ci early
 
 # sign-off of the whole design from a clean build
-own-checks: occ-sim occ-netlist-sim occ-timed-sim reset-sim flow-check-floorplan flow-check-spares clock-report reset-clear chain-sim views-check port-slack
+OWN_CHECKS := occ-sim occ-netlist-sim occ-timed-sim reset-sim flow-check-floorplan flow-check-spares clock-report reset-clear chain-sim views-check port-slack
+own-checks: $(OWN_CHECKS)
 
 # worst slack of each port group per mode and corner, on the final database
 port-slack:
@@ -78,13 +82,16 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # The sign-off run goes beside the own checks, and both run to the end; the
-# target fails if either fails. build/own-checks.status keeps the exit statuses.
+# checks that read sign-off's extraction wait for the run. The target fails if
+# either fails. build/own-checks.status keeps the exit statuses.
 signoff: model-test bench finish views
 	@mkdir -p build; \
 	$(MAKE) --no-print-directory signoff-run > build/signoff-run.log 2>&1 & run_job=$$!; \
-	$(MAKE) -k --no-print-directory own-checks CHAIN_DB=$(FLOW_BUILD)/6_final.odb CHECK_ODB=$(FLOW_BUILD)/6_final.odb; own=$$?; \
+	$(MAKE) -k --no-print-directory $(filter-out $(SIGNOFF_SPEF_CHECKS),$(OWN_CHECKS)) \
+	  CHAIN_DB=$(FLOW_BUILD)/6_final.odb CHECK_ODB=$(FLOW_BUILD)/6_final.odb; own=$$?; \
 	echo "own checks exit $$own" > build/own-checks.status; \
 	wait $$run_job; run=$$?; \
+	$(MAKE) -k --no-print-directory $(SIGNOFF_SPEF_CHECKS) || own=1; \
 	echo "own checks exit $$own, signoff run exit $$run" > build/own-checks.status; \
 	cat build/signoff-run.log; \
 	echo "own checks exit $$own, signoff run exit $$run"; \

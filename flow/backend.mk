@@ -78,6 +78,7 @@ clock-report:
 	@test -n "$(CLOCK_ODB)" -a -f "$(CLOCK_ODB)" || { echo "no clock-tree database"; exit 1; }
 	@mkdir -p $(BACKEND_BUILD)/reports
 	@cd $(BACKEND_ROOT) && env $(BACKEND_ENV) PDAF_DB=$(abspath $(CLOCK_ODB)) \
+	  PDAF_SIGNOFF_SPEF_DIR=$(abspath $(SIGNOFF_SPEF_DIR)) \
 	  PDAF_CLOCK_REPORT=$(BACKEND_BUILD)/reports/clock_$(basename $(notdir $(CLOCK_ODB))).rpt \
 	  timeout 1h $(OPENROAD_EXE) -no_init -no_splash -exit $(BACKEND_ROOT)/scripts/clock_report.tcl
 
@@ -87,6 +88,7 @@ reset-clear:
 	@test -f "$(RESET_ODB)" || { echo "reset clear timing: no database $(RESET_ODB)"; exit 1; }
 	@mkdir -p $(BACKEND_BUILD)/reports $(BACKEND_BUILD)/logs
 	@cd $(BACKEND_ROOT) && env $(BACKEND_ENV) PDAF_DB=$(abspath $(RESET_ODB)) \
+	  PDAF_SIGNOFF_SPEF_DIR=$(abspath $(SIGNOFF_SPEF_DIR)) \
 	  PDAF_RESET_REPORT=$(BACKEND_BUILD)/reports/reset_clear.rpt \
 	  timeout 1h $(OPENROAD_EXE) -threads $(BACKEND_THREADS) -no_init -no_splash -exit \
 	  $(BACKEND_ROOT)/scripts/reset_clear_timing.tcl > $(BACKEND_BUILD)/logs/reset_clear.log 2>&1; \

@@ -173,10 +173,12 @@ change-timing:
 
 # The own checks on the change's database, each in the change's folder; the
 # four-state reset simulation takes the patched RTL.
+CHANGE_OWN_CHECKS ?= occ-netlist-sim occ-timed-sim flow-check-floorplan flow-check-spares \
+  clock-report reset-clear chain-sim views-check port-slack reset-sim change-timing
 change-own-checks:
-	@$(MAKE) -k --no-print-directory occ-netlist-sim occ-timed-sim flow-check-floorplan flow-check-spares \
-	  clock-report reset-clear chain-sim views-check port-slack reset-sim change-timing \
+	@$(MAKE) -k --no-print-directory $(CHANGE_OWN_CHECKS) \
 	  FLOW_BUILD=$(CHANGE_BUILD) BACKEND_BUILD=$(CHANGE_BUILD) BASE_BUILD=$(BASE_BUILD) \
+	  SIGNOFF_SPEF_DIR=$(CHANGE_OUT)/parasitics \
 	  CHAIN_DB=$(CHANGE_BUILD)/6_final.odb CHAIN_REPORT=$(BASE_BUILD)/reports/scan_chains.rpt \
 	  CHECK_ODB=$(CHANGE_BUILD)/6_final.odb OCC_NETLIST_OUT=build/sim-own/occ-netlist-$(CHANGE_NAME) \
 	  OCC_TIMED_OUT=build/sim-own/occ-timed-$(CHANGE_NAME) \
@@ -200,8 +202,10 @@ change-timing-signoff:
 change-signoff: change-bench eco-views
 	@mkdir -p build; \
 	$(MAKE) --no-print-directory change-signoff-run > $(CHANGE_OUT).log 2>&1 & run_job=$$!; \
-	$(MAKE) -k --no-print-directory change-own-checks; own=$$?; \
+	$(MAKE) -k --no-print-directory change-own-checks \
+	  CHANGE_OWN_CHECKS="$(filter-out $(SIGNOFF_SPEF_CHECKS),$(CHANGE_OWN_CHECKS))"; own=$$?; \
 	wait $$run_job; run=$$?; \
+	$(MAKE) -k --no-print-directory change-own-checks CHANGE_OWN_CHECKS="$(SIGNOFF_SPEF_CHECKS)" || own=1; \
 	$(MAKE) --no-print-directory change-timing-signoff; timing=$$?; \
 	cat $(CHANGE_OUT).log; \
 	echo "change own checks exit $$own, change signoff run exit $$run, change timing on sign-off's extraction exit $$timing" \

@@ -1,8 +1,10 @@
-# Clock insertion and skew per domain, func and capture, slow corner with 5% OCV
+# Clock insertion and skew per domain, func and capture, slow corner with 5% OCV,
+# on sign-off's extraction of a routed database
 
 source [file join [file dirname [info script]] .. flow stage.tcl]
 
 set database [stage_env PDAF_DB build/flow/4_cts.odb]
+set spef_dir [stage_env PDAF_SIGNOFF_SPEF_DIR ""]
 set report_file [stage_env PDAF_CLOCK_REPORT ""]
 set skew_limit [stage_env PDAF_SKEW_LIMIT 0.6]
 set insertion_scale [stage_env PDAF_INSERTION_SCALE 1.0]
@@ -16,26 +18,53 @@ if {![file exists $database]} {
 
 # One session for each mode, as sign-off times them; this session gathers the rows.
 if {![info exists ::env(PDAF_CLOCK_MODE)]} {
-  set lines [list "database    $database" "" $header]
+  if {$report_file ne ""} {
+    file delete $report_file
+  }
+
+  # sign-off's slow corner, by the prefix of its Liberty name
+  set ::env(PDAF_CLOCK_SPEF) ""
+  if {$spef_dir ne ""} {
+    set found [glob -nocomplain -types f -directory $spef_dir slow_*.spef]
+    if {[llength $found] != 1} {
+      puts "clock report: [llength $found] files slow_*.spef in $spef_dir, expected one"
+      puts "clock report: FAIL"
+      exit 2
+    }
+    set ::env(PDAF_CLOCK_SPEF) [lindex $found 0]
+  }
+
+  set lines {}
+  set sources {}
   set failed 0
   foreach mode {func capture} {
     set ::env(PDAF_CLOCK_MODE) $mode
     set status [catch {exec openroad -no_init -no_splash -exit [info script] 2>@1} output]
     unset ::env(PDAF_CLOCK_MODE)
-    set rows [regexp -all -inline -line {^(?:row|note) .*$} $output]
-    if {![regexp -line {^row } $output]} {
-      puts $output
-      lappend lines "$mode: the session gave no rows"
-      set failed 1
-      continue
+    foreach {- source} [regexp -all -inline -line {^parasitics (.*)$} $output] {
+      if {$source ni $sources} {
+        lappend sources $source
+      }
     }
+    set rows [regexp -all -inline -line {^(?:row|note) .*$} $output]
     foreach row $rows {
       lappend lines [string range $row 4 end]
+    }
+    set row_count [llength [regexp -all -inline -line {^row .*$} $output]]
+    if {$row_count != [dict size $::clock_domains]} {
+      puts $output
+      lappend lines "$mode: the session gave $row_count rows, not one for each of the [dict size $::clock_domains] domains"
+      set failed 1
+      continue
     }
     if {$status != 0 || [string match "*FAIL*" $rows]} {
       set failed 1
     }
   }
+  if {[llength $sources] == 0} {
+    set sources [list "none read"]
+  }
+  set lines [concat [list "database    $database" "parasitics  [join $sources {; }]" "" $header] $lines]
   set text [join $lines "\n"]
   puts $text
   if {$report_file ne ""} {
@@ -52,31 +81,71 @@ if {![info exists ::env(PDAF_CLOCK_MODE)]} {
 }
 
 set mode $::env(PDAF_CLOCK_MODE)
+set spef [stage_env PDAF_CLOCK_SPEF ""]
 load_stage $database slow
 
-# Parasitics as far as the layout goes
+# Parasitics as far as the layout goes; a routed database takes sign-off's
+# extraction, which already carries the corner's scaling.
 if {[grt::have_detailed_routes]} {
-  rename_clashing_nets
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  if {$spef eq ""} {
+    puts "note $mode: routed database and no sign-off parasitics (PDAF_SIGNOFF_SPEF_DIR)"
+    exit 1
+  }
+  # Sign-off's SPEF may use another divider than the timer's.
+  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  read_spef $spef
+  sta::set_path_divider /
 
-  # Scaled to the slow corner's RC, as finish writes its slow SPEF
-  adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
-
-  # The timer sees extracted parasitics only through a SPEF.
-  close [file tempfile spef_file pdaf_clock.spef]
-  write_spef $spef_file
-  read_spef $spef_file
-  file delete $spef_file
-  set parasitics "extracted, slow RC"
+  # Drivers with a load and without parasitics. Spare cells, unused macro outputs
+  # and unused ports have none and are expected. A name the database does not
+  # know is counted, so that a naming mismatch fails.
+  sta::with_output_to_variable report {
+    report_parasitic_annotation -report_unannotated
+  }
+  set block [ord::get_db_block]
+  set unannotated {}
+  foreach line [split $report "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set net ""
+    if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name] && [$block findInst $inst_name] ne "NULL"} {
+      set iterm [[$block findInst $inst_name] findITerm $pin_name]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    } elseif {[$block findBTerm $name] ne "NULL"} {
+      set net [[$block findBTerm $name] getNet]
+    }
+    if {$net eq ""} {
+      lappend unannotated $name
+      continue
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend unannotated $name
+        break
+      }
+    }
+  }
+  set unannotated [lsort -unique $unannotated]
+  if {[llength $unannotated] > 0} {
+    puts "note $mode: [llength $unannotated] loaded drivers without parasitics in [file tail $spef], [lindex $unannotated 0] first"
+    exit 1
+  }
+  set parasitics "$spef, sign-off's extraction, not scaled, every loaded driver annotated"
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
-  set parasitics "global route"
+  set parasitics "estimated from global routes, the database has no detailed routes"
 } else {
   estimate_parasitics -placement
-  set parasitics placement
+  set parasitics "estimated from placement, the database has no routes"
 }
-puts "note $mode: parasitics from $parasitics"
+puts "parasitics $parasitics"
 
 read_mode_sdc $mode
 set ::clock_tree_built 1

@@ -1,9 +1,11 @@
-# Reset clear arcs into the SRAM pins and the flops without a reset
+# Reset clear arcs into the SRAM pins and the flops without a reset, on
+# sign-off's extraction
 
 source [file join [file dirname [info script]] .. flow stage.tcl]
 
 set database [stage_env PDAF_DB build/flow/6_final.odb]
 set corner [stage_env PDAF_RESET_CORNER ""]
+set spef_dir [stage_env PDAF_SIGNOFF_SPEF_DIR ""]
 set domains {
   clk_core u_rst_core
   clk_rd   u_rst_rd
@@ -16,10 +18,6 @@ set domains {
 set checks {
   slow {delay max check setup}
   fast {delay min check hold}
-}
-
-proc spef_for {database corner} {
-  return "[file rootname $database]_$corner.spef"
 }
 
 proc macro_instance {name} {
@@ -55,8 +53,9 @@ proc unreset_flop_pin {name} {
   return [expr {![driven_by_logic $reset]}]
 }
 
-# Drivers without parasitics that still have a load. Unloaded macro outputs and
-# spare register inputs are left out of the SPEF and are expected.
+# Drivers with a load and without parasitics. Spare cells, unused macro outputs
+# and unused ports have none and are expected. A name the database does not
+# know is counted, so that a naming mismatch fails.
 proc unannotated_loaded_drivers {} {
   set block [ord::get_db_block]
   sta::with_output_to_variable report {
@@ -68,42 +67,39 @@ proc unannotated_loaded_drivers {} {
     if {$name eq "" || [string match Found* $name]} {
       continue
     }
-    set net NULL
-    if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
-      set inst [$block findInst $inst_name]
-      if {$inst ne "NULL"} {
-        set iterm [$inst findITerm $pin_name]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
+    set net ""
+    if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name] && [$block findInst $inst_name] ne "NULL"} {
+      set iterm [[$block findInst $inst_name] findITerm $pin_name]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
       }
-    } else {
-      set bterm [$block findBTerm $name]
-      if {$bterm ne "NULL"} {
-        set net [$bterm getNet]
-      }
+    } elseif {[$block findBTerm $name] ne "NULL"} {
+      set net [[$block findBTerm $name] getNet]
+    }
+    if {$net eq ""} {
+      lappend found $name
+      continue
     }
     if {$net eq "NULL"} {
       continue
     }
-    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        incr loads
+        lappend found $name
+        break
       }
     }
-    if {$loads > 0} {
-      lappend found $name
-    }
   }
-  return $found
+  return [lsort -unique $found]
 }
 
 # One corner: the worst slack of every group of endpoints, one line a group
-proc time_corner {database corner delay} {
-  set spef [spef_for $database $corner]
+proc time_corner {database corner delay spef} {
   load_stage $database $corner
+  # Sign-off's SPEF may use another divider than the timer's.
+  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
   read_spef $spef
+  sta::set_path_divider /
   set unannotated [unannotated_loaded_drivers]
   puts [list reset-clear annotation $corner [llength $unannotated] [lindex $unannotated 0]]
 
@@ -173,13 +169,16 @@ proc time_corner {database corner delay} {
 }
 
 if {$corner ne ""} {
-  time_corner $database $corner [dict get $checks $corner delay]
+  time_corner $database $corner [dict get $checks $corner delay] $::env(PDAF_RESET_SPEF)
   exit 0
 }
 
 # Inputs
 set margin [stage_env PDAF_RESET_MARGIN 0.0]
 set report_file [stage_env PDAF_RESET_REPORT ""]
+if {$report_file ne ""} {
+  file delete $report_file
+}
 set threads [stage_env PDAF_RESET_THREADS 2]
 set openroad [stage_env OPENROAD_EXE openroad]
 set problems {}
@@ -189,9 +188,18 @@ if {![string is double -strict $margin]} {
 if {![file exists $database]} {
   lappend problems "no database $database"
 }
-dict for {name check} $checks {
-  if {![file exists [spef_for $database $name]]} {
-    lappend problems "no parasitics [spef_for $database $name]"
+
+# Sign-off names each SPEF after its corner's Liberty, slow_1p08V_125C.spef and the like.
+set spefs [dict create]
+if {$spef_dir eq ""} {
+  lappend problems "no sign-off parasitics folder (PDAF_SIGNOFF_SPEF_DIR)"
+} else {
+  dict for {name check} $checks {
+    set found [glob -nocomplain -types f -directory $spef_dir ${name}_*.spef]
+    if {[llength $found] != 1} {
+      lappend problems "[llength $found] files ${name}_*.spef in $spef_dir, expected one"
+    }
+    dict set spefs $name [lindex $found 0]
   }
 }
 if {[llength $problems] > 0} {
@@ -207,10 +215,11 @@ set results [dict create]
 set unparsed {}
 dict for {name check} $checks {
   set ::env(PDAF_RESET_CORNER) $name
+  set ::env(PDAF_RESET_SPEF) [dict get $spefs $name]
   set status [catch {
     exec timeout 30m $openroad -threads $threads -no_init -no_splash -exit [info script] 2>@1
   } output options]
-  unset ::env(PDAF_RESET_CORNER)
+  unset ::env(PDAF_RESET_CORNER) ::env(PDAF_RESET_SPEF)
   if {$status} {
     lappend problems "$name session failed: [lindex [dict get $options -errorcode] 0] [lindex [dict get $options -errorcode] end]"
   }
@@ -238,7 +247,8 @@ if {[llength $unparsed] > 5} {
 
 # Judge every corner
 set lines [list "database    $database" \
-  "parasitics  [file tail [spef_for $database slow]] for setup, [file tail [spef_for $database fast]] for hold" \
+  "parasitics  [dict get $spefs slow] for setup, sign-off's extraction, not scaled" \
+  "            [dict get $spefs fast] for hold" \
   "timing      func, 5% OCV, clear arcs enabled, margin [format %.3f $margin] ns"]
 set summary [dict create]
 dict for {name check} $checks {

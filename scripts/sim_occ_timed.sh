@@ -1,11 +1,19 @@
 #!/usr/bin/env bash
-# OCC pulse simulation (Icarus) with the SDF of the final database, slow and fast corners
-# Usage: scripts/sim_occ_timed.sh [DB_DIR]   (default build/flow, with 6_final.odb, 6_final.v and 6_final_{slow,fast}.spef)
+# OCC pulse simulation (Icarus) with the SDF of the final database on sign-off's
+# extraction, slow and fast corners
+# Usage: scripts/sim_occ_timed.sh DB_DIR SPEF_DIR
+#   DB_DIR with 6_final.odb and 6_final.v, SPEF_DIR sign-off's parasitics folder
+#   with one slow_*.spef and one fast_*.spef (build/signoff/parasitics)
 # OCC_TIMED_OUT, OCC_PHASES, OCC_TIMED_THREADS and OCC_TIMED_DEFINES (iverilog -D options) may be set.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-db_dir=${1:-build/flow}
+if [ $# -ne 2 ]; then
+  echo "usage: scripts/sim_occ_timed.sh DB_DIR SPEF_DIR" >&2
+  exit 2
+fi
+db_dir=$1
+spef_dir=$2
 out=${OCC_TIMED_OUT:-build/sim-own/occ-timed}
 phases=${OCC_PHASES:-48}
 threads=${OCC_TIMED_THREADS:-4}
@@ -20,7 +28,7 @@ fail() {
   exit 1
 }
 
-for file in "$db_dir/6_final.odb" "$db_dir/6_final.v" "$db_dir/6_final_slow.spef" "$db_dir/6_final_fast.spef" \
+for file in "$db_dir/6_final.odb" "$db_dir/6_final.v" \
     tests/occ_timed_tb.sv scripts/occ_sdf.py scripts/occ_sdf_write.tcl scripts/occ_netlist_prep.py \
     flow/stage.tcl constraints/pdaf_top.sdc "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "${macros[@]}"; do
   [ -f "$file" ] || fail "no $file"
@@ -29,10 +37,21 @@ for tool in openroad iverilog vvp python3; do
   command -v "$tool" > /dev/null || fail "no $tool on PATH"
 done
 [ "$threads" -le 4 ] || fail "at most 4 threads"
+
+# Sign-off names each SPEF after its corner's Liberty, slow_1p08V_125C.spef and the like.
+[ -d "$spef_dir" ] || fail "no parasitics folder $spef_dir"
+spef_dir=$(cd "$spef_dir" && pwd)
+declare -A spefs=()
+for corner in slow fast; do
+  found=("$spef_dir/${corner}_"*.spef)
+  [ ${#found[@]} -eq 1 ] && [ -f "${found[0]}" ] || fail "no single ${corner}_*.spef in $spef_dir"
+  spefs[$corner]=${found[0]}
+done
 rm -rf "$out"
 mkdir -p "$out"
 db_dir=$(cd "$db_dir" && pwd)
 echo "database $db_dir/6_final.odb"
+echo "parasitics ${spefs[slow]} (slow), ${spefs[fast]} (fast), sign-off's extraction, not scaled"
 
 # probes and plain instance names, without the clock-to-Q delay that occ_sdf.py adds later
 mkdir -p "$out/prepared"
@@ -47,7 +66,7 @@ for corner in slow fast; do
   # SDF
   if ! env PDAF_SDC=constraints/pdaf_top.sdc PLATFORM_DIR="$FLOW_HOME/platforms/ihp-sg13g2" \
       SRAM_DIR="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram" PDAF_IN_DB="$db_dir/6_final.odb" \
-      PDAF_SPEF="$db_dir/6_final_$corner.spef" PDAF_CORNER=$corner PDAF_SDF="$work/6_final_$corner.sdf" \
+      PDAF_SPEF="${spefs[$corner]}" PDAF_CORNER=$corner PDAF_SDF="$work/6_final_$corner.sdf" \
       timeout 1800 openroad -threads "$threads" -no_init -no_splash -exit scripts/occ_sdf_write.tcl \
       > "$work/sdf_write.log" 2>&1; then
     tail -n 20 "$work/sdf_write.log"
@@ -58,6 +77,7 @@ for corner in slow fast; do
   fi
   [ -s "$work/6_final_$corner.sdf" ] || fail "$corner: empty SDF"
   grep -q "^Found 0 partially unannotated drivers" "$work/sdf_write.log" || fail "$corner: partly extracted nets"
+  grep -q "^loaded drivers without parasitics: 0$" "$work/sdf_write.log" || fail "$corner: loaded drivers without parasitics"
   awk '/^Found [0-9]+ unannotated drivers/ {list = 1; next} /^Found/ {list = 0} list' "$work/sdf_write.log" \
     > "$work/unannotated.txt"
 
