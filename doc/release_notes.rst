@@ -3,10 +3,15 @@ Release notes
 
 A release of ``pdaf_top`` is the final database, GDS and hand-off views that ``make signoff`` builds from RTL at a named commit. Each release is named by the first commit that rebuilds to SIGNOFF PASS. Its run of record is the clean ``make signoff`` whose figures it carries, and that run may have built an earlier commit with the same build inputs. ``runs/table.rst`` lists every run.
 
+Release 2.0
+-----------
+
+Release 2.0 is in progress on main. It is a full-layer revision for power, built from RTL, and must spend at most 17.4 mW on sign-off's workload run, against release 1.1's 20.53 mW. The saturating ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` counters of release 1.3 are in the RTL itself, and the testbench is release 1.3's. Its figures and its run of record will be added here when it is signed off.
+
 Release 1.3
 -----------
 
-Release 1.3 makes the saturating input counters of release 1.2 a metal-only change on release 1.1's final database. ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` stop at 65,535, and the core counters keep wrapping (:doc:`specification`, Row and band rules). The function, the patches in ``eco/``, the model and the counter rule are release 1.2's. Release 1.1's RTL, constraints and flow scripts are unchanged, and ``make`` still rebuilds its database byte for byte.
+Release 1.3 makes the saturating input counters of release 1.2 a metal-only change on release 1.1's final database. ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` stop at 65,535, and the core counters keep wrapping (:doc:`specification`, Row and band rules). The function, the patches, the model and the counter rule are release 1.2's, and the patches are in ``eco/`` of commit dab399b. In that commit, release 1.1's RTL, constraints and flow scripts are unchanged, and ``make`` rebuilds release 1.1's database byte for byte.
 
 The change stage was rewritten (:doc:`specification`, Changes on the final database). The spares' reach comes from the counters' setup budget, 486 um for +1.524 ns less a 0.5 ns margin. The discarded counter's cube is a tree of 15 spare gates across groups 45, 19 and 13, and the dropped counter keeps its two gates in group 13, so no cell is added, removed, moved or resized. Only the changed connections are routed, on Metal1 to Metal3, with every other wire held. Nets that gain a pin keep their wire and gain a branch, and nets that lose one lose only the branch to it. The spare tie nets that give up inputs are routed again inside their groups. Sign-off's ``[frozen]`` table holds Via3 and every layer above it, and ``signoff/pending`` is empty. runs/release_1_3_change.rst has the reach, the gates, the masks, the timing and the attempts.
 
@@ -37,24 +42,32 @@ Release 1.3 stands at commit **dab399b**, the first commit that holds the run of
 Rebuilding
 ~~~~~~~~~~
 
-To rebuild releases 1.1 and 1.3, check out dab399b, or a later commit of main, and run ``make signoff`` with ``build/`` empty::
+Main no longer builds releases 1.1 and 1.3. Each rebuilds from its own commit, beside the lock of its time. Sign-off's lock check compares the project's locked files, ``signoff/pdaf_top.limits.toml``, ``tb/pdaf_tb.sv`` and ``tb/pdaf_tb_pkg.sv``, with the lock folder beside the checkout that ``signoff help`` names. The present lock holds release 2.0's limits and testbench, so a rebuild of release 1.1 or 1.3 beside it fails its lock check by design. A rebuild's checkout therefore goes into a new folder, and its lock folder is made there from the same commit's own locked files, so that the present lock is left as it is. In the commands below ``REPOSITORY`` stands for the project's repository and ``LOCK`` for that lock folder::
 
+    mkdir release_1_3 && cd release_1_3
+    git clone REPOSITORY pdaf_top && cd pdaf_top
     git checkout dab399b
+    mkdir -p $LOCK/signoff $LOCK/tb
+    for f in signoff/pdaf_top.limits.toml tb/pdaf_tb.sv tb/pdaf_tb_pkg.sv; do
+      git show dab399b:$f > $LOCK/$f
+    done
+    signoff lock
+    make clean
     make signoff
 
-``make signoff`` builds release 1.1's database and views, then release 1.3's change on it and its views, and runs ``signoff run`` on both configurations and every own check on both databases.
+``signoff lock`` must end with ``LOCK PASS`` before the build starts. At dab399b, ``make signoff`` builds release 1.1's database and views, then release 1.3's change on it and its views, and runs ``signoff run`` on both configurations and every own check on both databases.
 
 Release 1.2 (superseded)
 ------------------------
 
 Release 1.2 is superseded by release 1.3, which makes the same function as a metal-only change on release 1.1's final database. Release 1.2 rebuilds from its own commit, 8a83478, where ``make`` runs the change stage with new cells allowed (``CHANGE_NEW_CELLS`` is 1 by default in that commit's ``flow/change.mk``). Main no longer builds it.
 
-Release 1.2 makes the two input counters, ``ROWS_DROPPED`` and ``ROWS_DISCARDED``, stop at 65,535 instead of wrapping, since about 1.1 s of sustained backpressure took a wrapping ``ROWS_DROPPED`` back to a few counts (:doc:`specification`, Row and band rules). The four core counters keep wrapping. It was the first functional change after the base layers. It was made on release 1.1's final database as ``make`` rebuilds it, and that database stays untouched. Release 1.1's RTL, constraints and flow scripts are unchanged, the RTL and testbench changes are patches in ``eco/``, and ``make eco`` builds the change into ``build/saturate`` (:doc:`specification`, Changes on the final database).
+Release 1.2 makes the two input counters, ``ROWS_DROPPED`` and ``ROWS_DISCARDED``, stop at 65,535 instead of wrapping, since about 1.1 s of sustained backpressure took a wrapping ``ROWS_DROPPED`` back to a few counts (:doc:`specification`, Row and band rules). The four core counters keep wrapping. It was the first functional change after the base layers. It was made on release 1.1's final database as ``make`` rebuilds it, and that database stays untouched. In its commit, release 1.1's RTL, constraints and flow scripts are unchanged, the RTL and testbench changes are patches in ``eco/``, and ``make eco`` builds the change into ``build/saturate``.
 
 Not a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-**Release 1.2 is not signed off as a metal-only change.** The dropped counter's change sits on two spare gates of group 13, 215 and 218 um from the farthest pin they join. The discarded counter's enable enters its carry chain at bit 4, so no existing prefix term above bit 3 can be reused. Its saturation needs 14 two-input gates, and no free spare gate lies within 250 um of every pin it joins (the two nearest groups hold 12 in all). It was therefore made of seven new cells on fill sites, and no start cell was moved, resized or removed. ``signoff/pdaf_top_saturate.toml`` keeps the base layers in its ``[frozen]`` table and holds cells_added at 0 as a goal. Both items stay open in ``signoff/pending`` with the gate count as their reason. Every other check of the change's configuration passes (``runs/release_1_2_change.rst``).
+**Release 1.2 is not signed off as a metal-only change.** The dropped counter's change sits on two spare gates of group 13, 215 and 218 um from the farthest pin they join. The discarded counter's enable enters its carry chain at bit 4, so no existing prefix term above bit 3 can be reused. Its saturation needs 14 two-input gates, and no free spare gate lies within 250 um of every pin it joins (the two nearest groups hold 12 in all). It was therefore made of seven new cells on fill sites, and no start cell was moved, resized or removed. In that commit, ``signoff/pdaf_top_saturate.toml`` keeps the base layers in its ``[frozen]`` table and holds cells_added at 0 as a goal. Both items stay open in ``signoff/pending`` with the gate count as their reason. Every other check of the change's configuration passes (``runs/release_1_2_change.rst``).
 
 .. figure:: ../runs/change_rebuild_7.png
    :width: 640
@@ -85,7 +98,7 @@ The run of record, **signoff_rebuild_7**, built commit 35902db, which has the sa
 Rebuilding
 ~~~~~~~~~~
 
-To rebuild both releases, check out 8a83478 and run ``make signoff`` with ``build/`` empty::
+To rebuild both releases, check out 8a83478 and run ``make signoff`` with ``build/`` empty, beside a lock folder made from 8a83478's own locked files as for release 1.3::
 
     git checkout 8a83478
     make signoff
@@ -178,12 +191,20 @@ c6ee5c0 itself carries release 1.0's ``runs/signoff.csv``, so a rebuild of it fa
 Rebuilding
 ~~~~~~~~~~
 
-To rebuild release 1.1 alone, check out 13df518 and run ``make signoff`` with ``build/`` empty::
+Main no longer builds release 1.1. It rebuilds from its own commit, 13df518, beside a lock folder made from that commit's own locked files, as release 1.3 explains::
 
+    mkdir release_1_1 && cd release_1_1
+    git clone REPOSITORY pdaf_top && cd pdaf_top
     git checkout 13df518
+    mkdir -p $LOCK/signoff $LOCK/tb
+    for f in signoff/pdaf_top.limits.toml tb/pdaf_tb.sv tb/pdaf_tb_pkg.sv; do
+      git show 13df518:$f > $LOCK/$f
+    done
+    signoff lock
+    make clean
     make signoff
 
-On the later commits that build release 1.2, ``make signoff`` builds release 1.1's database first and then release 1.2's on it, and ``make finish views`` stops at release 1.1.
+At the commits of releases 1.2 and 1.3, ``make signoff`` builds release 1.1's database first and then that release's change on it, and ``make finish views`` stops at release 1.1.
 
 Changes since release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,7 +239,7 @@ The RTL has been frozen since the first full pass, and a later change names the 
 Rebuilding
 ~~~~~~~~~~
 
-To rebuild release 1.0, check out ebc71fa and run ``make signoff`` with ``build/`` empty::
+To rebuild release 1.0, check out ebc71fa and run ``make signoff`` with ``build/`` empty, beside a lock folder made from ebc71fa's own locked files as for release 1.3::
 
     git checkout ebc71fa
     make signoff

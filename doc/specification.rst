@@ -355,20 +355,20 @@ The spare flop is a scan flop but is left out of the chains, with its clock, dat
 Changes on the final database
 -----------------------------
 
-A functional change after release 1.1 is made on release 1.1's final database as ``make`` rebuilds it, which stays untouched. The RTL and testbench changes are patches in ``eco/``, and ``make eco`` applies them to a copy under ``build/saturate/src``, synthesises the patched RTL with release 1.1's own synthesis script and settings, and works in ``build/saturate``:
+A metal-only change is made on the final database of ``build/flow`` as ``make`` builds it, and that database stays untouched. The change is given as a set of patches to ``rtl/``, ``tb/`` and ``design.json``, applied with ``patch -p1`` from the project's root (``CHANGE_PATCHES``), and a name (``CHANGE_NAME``). ``make eco CHANGE_PATCHES=... CHANGE_NAME=NAME`` applies the patches to a copy under ``build/NAME/src``, synthesises the patched RTL with the flow's own synthesis script and settings, and builds the change into ``build/NAME`` in five steps:
 
-1. ``scripts/eco_compare.py`` simulates the base's final netlist and the patched netlist side by side on the same random values of their common sources (ports, registers by name, macro and clock-gate outputs), with ``test_se`` low. Registers whose next state differs are the changed logic. The vectors where they differ are simulated again with each source of the changed cones flipped in turn, because random vectors seldom hold a wide condition, such as a counter at all ones, together with its near misses.
-2. For each group of changed registers that read each other (a counter's bits), it looks for a net of the base whose loads inside the group's cone can move to a new net. The new net's function is searched first among patches of one or two spare gates on existing nets, and then as the old net ANDed with the complement of a cube of existing nets. Existing nets are reused wherever they carry a term the change needs, such as the incrementer's prefix terms. Each patch is checked on fresh vectors against every endpoint of the design.
-3. ``flow/eco_change.tcl`` takes the budget, the counters' worst setup slack at the slow corner before the change, and ``scripts/eco_map.py`` maps each patch onto free spare gates. The reach is the distance at which one spare AND2 in an enable's path, with its wire out and back and a ``sg13g2_buf_4`` counted where the slew passes 0.6 ns, uses the budget less a margin of 0.5 ns (``flow/settings/change.tcl``). A short patch goes to the group nearest its pins. A cube is built as a tree across up to four of the eight groups nearest it: each leaf group ANDs the literals nearest it, NAND2 and NOR2 alternating with the inversions absorbed, AND2 where the polarity allows, A21OI as a NAND2 and MUX2 as an AND2 with their third input left on its tie, and INV only where a polarity needs it. The root group ends the cube and gates the enable with an AND2, and with a NAND2 for loads that took the enable's complement. Groups are chosen for the tree's longest path first and its total wire next, spare pins that other nets' Metal2 covers across their whole width are not used, and the stage fails with the gates needed against the spares free in reach when no choice holds the patch. New cells are not allowed.
-4. The connections are made in the database and the wires are left alone. ``scripts/eco_wires.py`` prunes, from each net that lost a pin, the branch that led only to that pin, stopping at any shape on a held layer, and writes a scratch DEF. ``flow/eco_route.tcl`` reads it into a scratch session, makes every other net special with its shapes as special wires, and routes only the changed connections on Metal1 to Metal3. A net that gains a pin keeps its wire, and the new pin is routed to a pin placed on the middle of one of the net's own Metal2 or Metal3 segments, with a gap left open in the held segment on each side. A spare tie net that gives up inputs runs its trunk over them, so it is routed again among its remaining pins inside its group. ``scripts/eco_wires.py`` then splices each net's kept wire with its routed branch and fails if the routed wiring reaches a held layer (Via3 and above), and ``flow/eco_wires.tcl`` writes the changed nets' wires into the database element by element and checks that each reaches all its pins.
-5. Release 1.1's finish stage writes the variant's database, netlist, GDS and parasitics into ``build/saturate/flow``, and ``make eco-views`` writes its hand-off views.
+1. Compare. ``scripts/eco_compare.py`` simulates the base's final netlist and the patched netlist side by side on the same random values of their common sources (ports, registers by name, macro and clock-gate outputs), with ``test_se`` low. Registers whose next state differs are the changed registers, and the vectors where they differ are simulated again with each source of the changed cones flipped in turn. For each group of changed registers that read each other, it looks for a base net whose loads inside the group's cone can move to a new net. The new net's function is a patch of one or two spare gates on existing nets, or else the old net ANDed with the complement of a cube of existing nets. Each patch is checked on fresh vectors against every endpoint of the design.
+2. Map. ``flow/eco_change.tcl`` takes as the budget the worst setup slack at the slow corner before the change to the changed paths' ends. These are the changed registers' D pins, or the pins that ``CHANGE_PINS`` names. ``scripts/eco_map.py`` maps each patch onto free spare gates within a reach, the distance at which one spare AND2 in an enable's path, with its wire out and back and a ``sg13g2_buf_4`` counted where the slew passes 0.6 ns, uses the budget less a margin of 0.5 ns (``flow/settings/change.tcl``). A short patch goes to the group nearest its pins. A cube is built as a tree across up to four of the eight groups nearest it, whose root group ends the cube and gates the enable. Groups are chosen for the tree's longest path first and its total wire next, and no cell is added. The stage fails, with the gates needed against the spares free in reach, when no choice holds the patch.
+3. Connect. The connections are made in the database and the wires are left alone. ``scripts/eco_wires.py`` prunes from each net that lost a pin the branch that led only to that pin, stopping at any shape on a held layer, and writes a scratch DEF.
+4. Route. ``flow/eco_route.tcl`` holds every other net with its shapes as special wiring in a scratch session and routes only the changed connections on Metal1 to Metal3. A net that gains a pin keeps its wire, and the new pin is routed to a pin on the middle of one of the net's own Metal2 or Metal3 segments. A spare tie net that gives up inputs is routed again among its remaining pins inside its group. ``scripts/eco_wires.py`` splices each kept wire with its routed branch and fails if the wiring reaches a held layer (``CHANGE_HELD_LAYERS``, by default Metal4, Metal5, TopMetal1 and TopMetal2). ``flow/eco_wires.tcl`` writes the changed nets' wires into the database, checks that each reaches all its pins, and runs the router's checker on the changed area. A violation there leaves blockages for another round, up to three.
+5. Finish. The flow's finish stage writes the change's database, netlist, GDS and parasitics into ``build/NAME/flow``, and ``make eco-views`` writes its hand-off views.
 
-Sign-off of the change uses ``signoff/pdaf_top_saturate.toml``, whose ``[frozen]`` table starts from release 1.1's final database, keeps the base layers, placement, ports, pins, outline and clock tree, and holds Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 (``layers``). Every changed path must keep positive setup at the slow corner and 0.05 ns of hold at the fast corner, on the flow's extraction and on sign-off's (``scripts/change_timing.sh``).
+The sign-off configuration is written with the change and given as ``CHANGE_CONFIG``. It is a copy of ``signoff/pdaf_top.toml`` whose design and ``[files]`` lie in ``build/NAME``, with a ``[frozen]`` table that starts from ``build/flow/6_final.odb`` and holds Via3 and every layer above it, and with goals of no cell added, removed, moved or resized. ``make change-signoff`` runs the change's bench, views, sign-off run and own checks, and then the timing of the changed paths on sign-off's extraction. ``scripts/change_timing.sh`` times the paths to the changed ends, the paths through the change's new nets and the whole design, every mode at both corners, before and after the change, on the flow's extraction and on sign-off's. Every figure after the change must have positive setup at the slow corner and 0.05 ns of hold at the fast corner. ``make change-test`` runs the stage's scripts on small made-up cases (``tests/test_change.py``).
 
 Release 1.3
 ~~~~~~~~~~~
 
-Release 1.3 makes ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` stop at 65,535 (Row and band rules above) as a metal-only change. The comparison finds the 32 counter registers changed and nothing else. The dropped counter's incrementer already has a prefix term that leaves out the enable, so its patch is two gates, a NAND of that term and bit 15 and an AND with the old enable, kept in group 13 as in release 1.2. The discarded counter's enable enters its carry chain at bit 4, so every prefix term above bit 3 carries the enable and can't be reused without a loop. Its saturation is the enable ANDed with the complement of an AND of 13 existing nets (the prefix of bits 0 to 3 and bits 4 to 15), with the complement of that for the two loads that took the enable through an inverter. It is mapped as a tree of 15 spare gates in groups 45, 19 and 13, as runs/release_1_3_change.rst lists.
+Release 1.3 used this stage to make ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` stop at 65,535 (Row and band rules above) on release 1.1's final database. The comparison found the 32 counter registers changed and nothing else. The dropped counter's patch is two gates in group 13. The discarded counter's enable enters its carry chain at bit 4, so no prefix term above bit 3 can be reused, and its saturation is the enable ANDed with the complement of an AND of 13 existing nets, mapped as a tree of 15 spare gates in groups 45, 19 and 13. Its patches and its configuration, ``signoff/pdaf_top_saturate.toml``, are in commit dab399b, and runs/release_1_3_change.rst lists the gates, the masks and the timing.
 
 Release 1.2 (superseded) made the discarded counter's change of seven new cells on fill sites, because its stage took a spare only within a fixed 250 um and mapped only one- and two-gate patches onto spares. It rebuilds from its own commit and is not built on main.
 
