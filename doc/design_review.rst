@@ -264,3 +264,152 @@ Release 1.2 (commit 8a83478, run of record signoff_rebuild_7) was reviewed befor
      - minor
      - Release history, changes and rebuild steps moved to doc/release_notes.rst.
      - README.md
+
+Findings of the release 1.3 review
+----------------------------------
+
+Release 1.3 (commit dab399b, run of record signoff_rebuild_8) was reviewed before release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Y1
+     - The README was 18 kB, with a 31-row table and thirteen weaknesses of a paragraph each.
+     - minor
+     - Each weakness is one line in the README, and its detail is in doc/weaknesses.rst.
+     - README.md
+   * - Y2
+     - The clock report, the reset clear arcs and the OCC simulation with delays read the flow's extraction scaled by 1.11 and 0.89, while insertion and skew are targets that only these scripts measure.
+     - moderate
+     - The three checks read sign-off's own SPEF of each corner, with no scaling, and run after the sign-off run inside ``make signoff``.
+     - ``make clock-report``, ``make reset-clear`` and ``make occ-timed-sim`` in the run of record of release 2.0
+   * - Y3
+     - Shift-mode hold was 6 ps above the flow's 0.05 ns margin on sign-off's extraction.
+     - moderate
+     - Release 2.0 is judged against the margin on sign-off's extraction in every mode.
+     - sign-off's ``slack`` and the hold table of the run of record of release 2.0
+   * - Y4
+     - Four spare groups added for reach stood within 60 um of each other in the compensator's region, each placed at the point nearest a farthest bin.
+     - minor
+     - A group added for reach goes to the placeable point within reach of the bin that lies farthest from the groups so far.
+     - ``make flow-check-spares`` and the spares stage's log in the run of record of release 2.0
+
+Findings of the power plan's review
+-----------------------------------
+
+The power plan of release 2.0 was reviewed before its RTL changed, and each finding is in the plan (:doc:`specification`, Clock gating).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - ``crv_ready`` arrives within the cycle (4.2 ns input delay). A gate that replaced the stream word register's hold would overwrite a held word if opened ahead of a transfer, and would halve the stream rate (546 cycles a band) if opened after it.
+     - major
+     - The output register keeps its hold on ``crv_ready``. Its gate, ``u_stream.u_gate_words``, opens whenever the stream has a word to offer or one is being fetched, which covers every load, so it is closed only while the stream holds no band.
+     - ``+test=backpressure`` and ``+test=workload`` (band latency and throughput figures); sign-off's gating checks on ``u_stream.u_gate_words`` in every mode and corner
+   * - P2
+     - Gated, the input unit's port registers would lose beat 0 of every PD row (1,023 beats, the row discarded), and its handshake flops would drop every second row on a missed release.
+     - major
+     - The input unit, its synchronisers and every other synchroniser stay on the free-running clock. clk_rd has no new gate.
+     - ``+test=workload``, ``+test=frames`` and the ``+test=resets_*`` runs, which read ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` against the model
+   * - P3
+     - The correlator's snapshot registers load and shift on 33 cycles of 128 behind the lane-group gates. A gate on load alone writes one word 32 times, and a gate of their own is a second level on branches that spend 0.95 of their 1.0 ns.
+     - moderate
+     - Not gated. The lane-group gates are open on 13% of the workload's cycles, so the saving would be under 0.4 mW (runs/power_breakdown.rst), against a second gate level on the latest branches.
+     - ``+test=disparity`` and ``+test=workload``; the clock report per branch in the run of record
+   * - P4
+     - On clk_rd the latest pin is at 2.503 ns, and a gate level costs about 0.24 ns (2.74 ns).
+     - major
+     - No new gate on clk_rd.
+     - ``make clock-report`` (clk_rd's latest pin in func and capture at the slow corner) in the run of record
+   * - P5
+     - Enabled on the compensation cadence alone, the gain table would never take a gain write made while the engine is disabled.
+     - major
+     - The gain table's enable is left as it was, on compensation reads and register-port writes, because its enables are already set only on access cycles.
+     - ``+test=gains``
+
+Findings of the gating plan's review
+------------------------------------
+
+The gating plan (:doc:`specification`, Clock gating, with the clocks, the OCC and the clock tree) was given with the requirements to two reviewers who had no part in it, one for function and one for the clock tree, timing and power. Each worked concrete cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or answer
+     - covered by
+   * - G1
+     - A pipeline that drains after its enable's last term (the correlator's last minimum and curve write after the last read) would lose its tail if the gate closed with the reads.
+     - risk
+     - Holds. ``busy`` stays high until the band's last curve-memory write, and the write strobe itself stays on the free clock.
+     - ``+test=workload``, ``+test=disparity``; fault ``tests/faults/band_gates_late.patch``
+   * - G2
+     - A register that loads on an event its gate's enable leaves out (a refused access, a read that crosses domains, an enable-rise clear, a self-clearing request) keeps its old value.
+     - risk
+     - Holds. Every gated register keeps its own load condition, and each gate's enable is the union of its registers' conditions (:doc:`specification`, Clock gating). ``reg_rdata`` loads at an access's start and when the handshake's acknowledge is seen, and the refused flag, the edge detectors and the requests stay on the free clock.
+     - ``+test=registers``, ``+test=gains``, ``+test=resets_registers``; the mutants check
+   * - G3
+     - A stream word that arrives alone (the header, or a word after a stall) could meet a closed gate.
+     - risk
+     - Holds. The gate opens on ``next_valid``, which includes the read-data valid flag and the band start, and on ``fetched``.
+     - ``+test=backpressure``, ``+test=workload``
+   * - G4
+     - A reset term from the raw reset port into a gate's latch would be an untimed path.
+     - question
+     - The term is the domain's synchronised reset, an ordinary timed path. In ``test_mode`` the synchroniser is bypassed, and the path from the reset port is timed with its input delay.
+     - sign-off's ``slack`` (gating checks) and ``crossings``
+   * - G5
+     - One gate for registers in several places (the correlator's 333 flops) gives long leaf wires. A moved gate may land far from its registers.
+     - risk
+     - Found in the first trial: the clock tree stage put those branches' latest pins at 3.29 ns on placement parasitics. The correlator's band gate was split into three gates and the accumulator's into three, one for each place, and a moved gate is reported by the stage.
+     - runs/power_recovery.rst; ``make clock-report`` in the run of record
+   * - G6
+     - Smaller leaf buffers and a drive-1 gate at a tap could push clk_core over 2.7 ns or a clock pin over 150 ps of slew.
+     - risk
+     - Measured, not assumed.
+     - sign-off's ``clocks`` (clock-pin slew at typical, port skew) and ``make clock-report`` in the run of record
+   * - G7
+     - A clk_reg gate placed ahead of the root delay would put its registers 0.65 ns before the free ones and break the 0.6 ns skew.
+     - question
+     - The gates hang on the root net after the mux and the root delay, beside the head buffer, and their branches are padded to the latest with the head's.
+     - ``make clock-report`` (clk_reg skew) in the run of record
+   * - G8
+     - Newly gated registers launch at other times into the gain table and the curve memory, so hold at the macros and in shift may need more cells.
+     - risk
+     - Expected. The flow repairs hold on every mode, and the added cells count in the power figure.
+     - sign-off's ``slack`` at the fast corner in every mode; the hold cell count in runs/power_recovery.rst
+   * - G9
+     - By the plan's own figures the gates alone give 3.2 mW at best against the 3.13 mW needed, and some enables (``core_busy``) may be open for much of each row.
+     - risk
+     - The smaller leaf buffers are the second step, and each step's saving is measured on sign-off's instance table.
+     - runs/power_breakdown.rst, runs/power_recovery.rst
+   * - G10
+     - ``test_se`` on every gate's test enable must be constant in each mode's constraints, or its 16 ns input delay would fail a clock-gating check.
+     - holds
+     - ``test_se`` is held by case analysis in every mode's SDC.
+     - sign-off's ``sdc`` and ``slack``
+   * - G11
+     - The free-running claims for the input unit rest on insertion on clk_rd more than on the enable's timing: a latch gate's enable need only settle before its edge.
+     - note
+     - The specification gives both reasons.
+     - :doc:`specification`, Clock gating
+
+Two faults of the gating RTL were found by the bench before the plan's review. A gate that replaced its bank's hold condition failed ``+test=test_mode``, because ``test_se`` opens every gate and the bench steps the RTL on scan pulses in shift. A gate closed during reset left ``BAND_ROWS`` at 0 instead of 8 in ``+test=registers``, because a simulator applies an asynchronous clear only on an edge. Both are fixed as the plan states.
+
+Two mutants of the mutants check survive because of the new RTL: a stuck-at-1 on the hold path of ``u_regs.gain_high[18]`` and ``close_band`` stuck at 1 as the load condition of ``u_accumulate.closed_end``. Behind their gates those registers are clocked only in the cycles of their gates' events, so the mutated hold shows only when a register is read back after another write (``gain_high``) or loads in an ``execute`` or ``present`` cycle whose value is overwritten before use (``closed_end``). The testbench is locked in this release, so a better test waits for it to be unlocked. The mutants check still passes (28 of 30 caught, 19 of 20 control).

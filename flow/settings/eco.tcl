@@ -4,14 +4,17 @@
 # flow's own extraction, and 0.1 ns leaves several times that.
 set eco_setup_margin 0.1
 
-# Hold at the fast corner, with setup guarded by eco_setup_margin. A margin of
-# 0.03 ns has left nothing at sign-off before, and 0.05 ns clears the SRAM input
-# that missed by 13 ps with room to spare.
-set eco_hold_margin 0.05
+# Hold at the fast corner, with setup guarded by eco_setup_margin. The reroutes
+# of the later sessions take up to 40 ps from the hold that an earlier one
+# repaired (func fast 0.051 to 0.011 ns on the flow's extraction in the first
+# gated build, and the gain table's A_DIN[18] at -0.013 ns in shift at sign-off),
+# and sign-off must read at least 0.05 ns, so the margin is 0.1 ns.
+set eco_hold_margin 0.1
 
-# Capacitance and slew on extracted parasitics. The one capacitance miss of the
-# run of record was 2.3% over, and 10% catches it without buffering every long net.
-set eco_cap_margin 10
+# Capacitance and slew on extracted parasitics. The reroute after the repair
+# added 6% to a repair buffer's net in the first gated build (317 fF against
+# 300), so capacitance is repaired with 20% of margin.
+set eco_cap_margin 20
 set eco_slew_margin 10
 
 # Rounds of detailed routing after a pin without access (DRT-1231), and of
