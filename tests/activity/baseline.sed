@@ -1,0 +1,5 @@
+# binds.sv for the baseline RTL (commit 96c1c77), whose banks run on the free clock
+s/\b\(word\|curve\|sequence\|right\|band\|number\|rows\|count\|read\|config\)_clock\b/clk/g
+/^bind pdaf_regs/ s/\bread_done\b/((state == RELEASE) \& handshake_ack)/g
+s/\bgain_advance\b/((state == FINISH) \& use_gain \& ~handshake_ack)/g
+s/\bgain_load\b/((state == REQUEST) \& settled \& ~handshake_ack \& use_gain)/g
