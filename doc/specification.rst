@@ -375,7 +375,7 @@ Release 1.2 (superseded) made the discarded counter's change of seven new cells 
 RTL freeze
 ----------
 
-The RTL is frozen from the first full pass to GDS on. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and the reason goes in its commit message.
+The RTL is frozen from the first full pass to GDS on. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and the reason goes in its commit message. Release 2.0 lifts the freeze for power only: each of its RTL changes cuts a line of the power breakdown (runs/power_breakdown.rst) and is listed with its saving in runs/power_recovery.rst, and release 1.3's saturating counters are in its RTL.
 
 The first full pass placed and routed 38,847 standard cells of 664,172 um2 (clock tree and repair buffers included, fill left out) beside 1,131,532 um2 of macros. At 52% utilisation (cells and macros over the core) that needs a core of 3,453,277 um2, which at 1.5:1 with the long side west to east is 2,276 x 1,517 um. With the margins of the first pass (10.08 um west and east, 11.34 um north and south) the die is 2,296 x 1,540 um, or 3.536 mm2. This outline is fixed for every later pass: the floorplan takes a die of 2,296 x 1,540 um, whose rows on the site and row grid give a core of 2,275.68 x 1,515.78 um. The first pass itself ran on a core of 2,300 x 1,527 um, at 51.1%.
 
