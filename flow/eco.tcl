@@ -123,9 +123,14 @@ foreach net [$block getNets] {
 # Repairs. In shift and capture only hold is repaired, with setup guarded in that
 # mode. Their hold paths that func does not time are scan paths and paths that
 # func bounds as crossings by set_max_delay, whose setup the func session sees.
+# A buf_1 that repair_design put halfway along a 1,100 um scan net came out at
+# 317 fF after the reroute, over its own 300 fF limit, whatever the margin, since
+# the new half-net is estimated before it is routed. Its buffers start at buf_2.
 global_route -start_incremental
 if {$mode eq "func"} {
+  set_dont_use sg13g2_buf_1
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+  unset_dont_use sg13g2_buf_1
 }
 
 # repair_design estimates the nets that it visits again, so on a long routed net it
