@@ -44,6 +44,11 @@ Mutant 107 survives
 
 Mutant 107 of the mutants check, ``u_accumulate.u_req_sync.stage2 is never reset`` (``rtl/pdaf_sync.sv``, line 14), survives, with 19 of 20 control mutants caught in signoff_rebuild_6 and again in signoff_rebuild_8. Only a reset between two edges of a stopped clock in ``test_mode``, where the specification defines no behaviour, could show it (:doc:`design_review`, Known weaknesses).
 
+Two mutants survive because of the gating RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Behind their release 2.0 gates, ``u_regs.gain_high`` and ``u_accumulate.closed_end`` are clocked only in their gates' event cycles, so a stuck hold path on ``gain_high[18]`` shows only when the register is read back after another write, and ``close_band`` stuck at 1 as ``closed_end``'s load condition changes it only in cycles whose value is overwritten before use. The bench catches neither, and it is locked in release 2.0, so a better test waits for it to be unlocked. The mutants check still passes, 28 of 30 and 19 of 20 control mutants caught (:doc:`design_review`, Findings of the gating plan's review).
+
 Fault (d) cuts a chain link chosen by name
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -93,3 +98,17 @@ Spare groups added for reach can cluster
 Each group added for reach goes to the placeable point nearest the farthest bin, so added groups can cluster. Four stand within 60 um of each other in the compensator's region (``runs/spares.rst``). The spares' share is counted on logic cells, and the sign-off size check counts the synthesis netlist and does not see them.
 
 **The clustering is addressed in release 2.0, see its run of record.** Release 2.0 places each group added for reach at the point within reach farthest from the groups placed so far.
+
+Power figures
+-------------
+
+The activity probe's bank list is kept by hand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/activity/binds.sv`` names every register bank of the RTL with its load condition. A renamed or missing signal stops the probe's compile, but a changed load condition is not caught, so the list must be edited with the RTL. The baseline's binds are the same list edited by ``tests/activity/baseline.sed``.
+
+The flops' clock-pin power is an estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off counts the flops' clock pins inside their internal power. ``scripts/power_breakdown.py`` estimates the clock-pin share from Liberty at a fixed 0.1 ns input slew, with the pins' states taken as independent. Every other figure of the breakdown is sign-off's own.
+
