@@ -47,3 +47,7 @@ gating_trial_2
    figures: ... power_mw=14.099 ... setup_slack_ns=0.3873 hold_slack_ns=-0.01255
 
 Sign-off's power figure can't be read before detailed routing, since its power check runs the workload on the final netlist with sign-off's own extraction, and ``signoff run --early`` judges constraints only. Each step was therefore judged on the clock tree stage's insertion and the global route's timing, and its power on the routed trial.
+
+gating_trial_3
+   gating_trial_2's build with the ECO's new margins, from the ECO stage on (commit 7baf99f's ``flow/settings/eco.tcl``). Sign-off passed slack (57 of 57: setup +0.378 ns, hold +0.084 ns), goals (6 of 6, **14.10 mW**), faults (7 of 7), DRC, LVS and gate simulation, and failed one capacitance again, now behind ``load_slew15095``. That buffer was a buf_1 that the ECO's own repair_design had put halfway along a 1,100 um scan net (``u_regs.state[0]`` to the scan input of ``u_regs.reg_rdata[7]`` by the east edge), and the half that it drove came out at 317 fF after the reroute, over buf_1's own 300 fF. A margin can't cover a net that is estimated before it is routed, so the ECO's repair_design now buffers with buf_2 and up (commit d02716b).
+

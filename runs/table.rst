@@ -55,7 +55,7 @@ power_baseline         sign-off, 96c1c77           +0.151    0.000     +0.055   
 gating_trial_1         clock tree, stopped         not run   not run   not run    not run   not run     not read
 gating_trial_2         global route, repaired      +0.030    0.000     +0.089     0         not run     not read
 gating_trial_2         sign-off, 69ea921           +0.387    0.000     -0.013     0         0           681,000
-gating_trial_3         sign-off, ECO margins       @@T3@@
+gating_trial_3         sign-off, ECO margins       +0.378    0.000     +0.084     0         0           682,330
 =====================  ==========================  ========  ========  =========  ========  ==========  ===========
 
 ``signoff.csv`` beside this table is generated: ``make signoff SIGNOFF_FLAGS=--record`` (``signoff run --record``) wrote it, release 1.1's rows in ``signoff_rebuild_6`` (they were ``signoff_rebuild_4``'s before, and ``signoff_rebuild_7`` wrote them again unchanged) and release 1.2's configuration rows in ``signoff_rebuild_7``, and the sign-off's record check compares later runs with it.
