@@ -2,23 +2,41 @@
 
 Aisne-PDAF is the phase-detect autofocus statistics engine of a stacked image sensor's logic die. It takes four 12-bit samples per cycle from the column readout, bins the left and right phase samples of every PD row, scales each bin by its gain, sums the bins over a band of PD rows and correlates left against right over 32 shifts in eight windows of 128 bins. The curves and their minima leave on a 32-bit valid/ready stream to the embedded-data packer. The block is one flat level, `pdaf_top`, in IHP SG13G2 at 118 MHz, with about 31,000 cells and eight SRAM macros.
 
-@@STATUS@@
+Release 2.0, the power revision, is not yet declared: its run of record, `signoff_rebuild_9`, is `make signoff` from a fresh clone of d02716b. The figures below are `gating_trial_3`'s, the same RTL and flow one ECO setting earlier, whose sign-off failed one capacitance (runs/power_recovery.rst). Power on sign-off's workload run is **14.10 mW** against the limit of 17.4 mW and release 1.1's 20.53 mW.
 
 Releases 1.1 (commit 13df518) and 1.3 (commit dab399b) are signed off and rebuild from their own commits, and [doc/release_notes.rst](doc/release_notes.rst) gives each release's runs and rebuild steps. The specification, interface, integration notes, design review and weaknesses are the other documents in `doc/`, and [runs/table.rst](runs/table.rst) lists every implementation run.
 
-![routed layout of release 2.0](runs/route_rebuild_9.png)
 
-Routed layout of `signoff_rebuild_9`, drawn by `flow/image.tcl` from its final database with the spare-cell groups in yellow. The accumulator banks lie along the north and south edges, the row buffers and gain table on the west, and the curve memory at the north-east corner.
+
+
 
 ## Targets and results
 
-Every figure is release 2.0's, from its run of record `signoff_rebuild_9` (`make signoff` from a fresh clone), unless the run column names another. Slack, power and the clock figures are read on sign-off's own extraction. `bench` is the testbench's workload run inside sign-off.
+Every figure is from `gating_trial_3`'s sign-off run. Slack, power and the clock figures are read on sign-off's own extraction. `bench` is the testbench's workload run inside sign-off.
 
-@@TABLE@@
+| target | limit | measured | from | state |
+|---|---|---|---|---|
+| power on the workload run (`power_mw`, typical, func) | at most 17.4 mW (release 1.1: 20.53 mW) | **14.10 mW** (clock cells 3.71, sequential 7.11, combinational 1.97, macros 1.31); baseline 20.70 mW | sign-off goals | met |
+| row throughput (`row_cycles`) | at most 1,030 clk_core cycles | 1,029 | bench | met |
+| band correlation (`band_cycles`) | at most 1,300 | 1,096 | bench | met |
+| band latency (`band_latency_cycles`) | at most 2,800 | 2,410 | bench | met |
+| setup, all modes, slow | no negative slack | +0.378 ns func and capture, +3.810 ns shift | sign-off slack | met |
+| hold, all modes, fast | at least the flow's 0.05 ns margin | +0.084 ns func, +0.084 ns capture, +0.084 ns shift | sign-off slack | met |
+| clocks (tree, clock-pin slew at typical, port skew) | sign-off's clocks check | pass, 27 items; clock-pin slew 141 ps (at most 150) | sign-off clocks | met |
+| electrical | Liberty's slew, capacitance, fanout; port buffers | 25 of 28 items | sign-off electrical | missed |
+| static IR drop | at most 3% per rail | 0.062% | sign-off ir | met |
+| DRC and LVS | no marker, no mismatch | DRC pass, LVS pass (SRAMs as black boxes; density not checked) | sign-off drc, lvs | met |
+| equivalence, gate simulation, crossings | proved, passing | equiv pass, gatesim 24 of 24, crossings pass | sign-off | met |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100 % (at least 90) lines, 99.778 % (at least 90) branches; 90 % and 95 % of control mutants | sign-off | met |
+| faults of this design | each turns a passing check into a failing one | pass: 7 of 7 caught | sign-off faults | met |
+| cells | estimate 31,000, ceiling 62,000 | 30,761 cells, buffers and ties aside (39,937 after synthesis) | sign-off size | met |
+| die area (outline fixed at RTL freeze) | 3,535,000 to 3,536,000 um2 | 3,535,840 um2 (2,296 x 1,540 um) | sign-off goals | met |
+
+
 
 ## Open items and weaknesses
 
-@@OPEN@@
+`signoff/pending` is empty. No row is open as a fault of the `signoff` command, and no locked limit was found to misstate the requirements.
 
 Known weaknesses, each described in [doc/weaknesses.rst](doc/weaknesses.rst):
 
@@ -43,7 +61,7 @@ CI runs `.ci/run`, which calls the test command:
 
     make test
 
-It runs the reference model's self-test, the change stage's unit cases (`tests/test_change.py`), `signoff run --only lock,design,bench,coverage,mutants` on release 2.0's configuration, the OCC and four-state simulations, the flow through global placement and the spares stage with its guards, the floorplan and spares checks, and `signoff run --early` on the spares database. @@CI@@
+It runs the reference model's self-test, the change stage's unit cases (`tests/test_change.py`), `signoff run --only lock,design,bench,coverage,mutants` on release 2.0's configuration, the OCC and four-state simulations, the flow through global placement and the spares stage with its guards, the floorplan and spares checks, and `signoff run --early` on the spares database. At 7baf99f it took 549 s on a clean clone with an empty HOME.
 
 Of the metal-only change stage, only the unit cases run on main. They run `scripts/eco_wires.py` prune and splice and `scripts/eco_map.py` on small made-up inputs, good and bad. The comparison, the Tcl stages, the change's finish, views and own checks, `scripts/change_timing.sh` and the change's sign-off run only when a change is made, with `make eco CHANGE_PATCHES=... CHANGE_NAME=...` and `make change-signoff ... CHANGE_CONFIG=...`, whose configuration is written with the change (doc/specification.rst, Changes on the final database).
 
