@@ -412,4 +412,4 @@ The gating plan (:doc:`specification`, Clock gating, with the clocks, the OCC an
 
 Two faults of the gating RTL were found by the bench before the plan's review. A gate that replaced its bank's hold condition failed ``+test=test_mode``, because ``test_se`` opens every gate and the bench steps the RTL on scan pulses in shift. A gate closed during reset left ``BAND_ROWS`` at 0 instead of 8 in ``+test=registers``, because a simulator applies an asynchronous clear only on an edge. Both are fixed as the plan states.
 
-Two mutants of the mutants check survive because of the new RTL: a stuck-at-1 on the hold path of ``u_regs.gain_high[18]`` and ``close_band`` stuck at 1 as the load condition of ``u_accumulate.closed_end``. Behind their gates those registers are clocked only in the cycles of their gates' events, so the mutated hold shows only when a register is read back after another write (``gain_high``) or loads in an ``execute`` or ``present`` cycle whose value is overwritten before use (``closed_end``). The testbench is locked in this release, so a better test waits for it to be unlocked. The mutants check still passes (28 of 30 caught, 19 of 20 control).
+Mutants of the mutants check survive because of the new RTL, and doc/weaknesses.rst lists them: in the bench run a stuck-at-1 on the hold path of ``u_regs.gain_high[18]`` and ``close_band`` stuck at 1 as the load condition of ``u_accumulate.closed_end``, and in the run of record the same ``gain_high`` mutant, the test enable inverted at a gate's SCE (a gate held open changes power, not function) and ``u_correlate.left_bin`` never reset. Behind their gates those registers are clocked only in their gates' event cycles, so the mutated logic shows only in cycles the bench does not observe. The testbench is locked in this release, so a better test waits for it to be unlocked. The mutants check still passes (27 of 30 and 19 of 20 control in the run of record).

@@ -51,3 +51,23 @@ Sign-off's power figure can't be read before detailed routing, since its power c
 gating_trial_3
    gating_trial_2's build with the ECO's new margins, from the ECO stage on (commit 7baf99f's ``flow/settings/eco.tcl``). Sign-off passed slack (57 of 57: setup +0.378 ns, hold +0.084 ns), goals (6 of 6, **14.10 mW**), faults (7 of 7), DRC, LVS and gate simulation, and failed one capacitance again, now behind ``load_slew15095``. That buffer was a buf_1 that the ECO's own repair_design had put halfway along a 1,100 um scan net (``u_regs.state[0]`` to the scan input of ``u_regs.reg_rdata[7]`` by the east edge), and the half that it drove came out at 317 fF after the reroute, over buf_1's own 300 fF. A margin can't cover a net that is estimated before it is routed, so the ECO's repair_design now buffers with buf_2 and up (commit d02716b).
 
+Run of record
+-------------
+
+signoff_rebuild_9 (``make signoff`` from a fresh clone of d02716b) read **14.10 mW**, 6.60 mW below the baseline and 3.30 mW inside the limit. By group, from the two runs' ``power/instances.tsv`` (runs/power_breakdown.rst and runs/power_breakdown_2_0.rst):
+
+========================  ===========  ==============  =========
+group                     baseline mW  release 2.0 mW  change mW
+========================  ===========  ==============  =========
+flops                     10.637       7.108           -3.530
+clock tree, leaf levels   5.541        2.515           -3.026
+clock tree, other cells   1.191        1.128           -0.063
+clock gates               0.053        0.069           +0.016
+hold cells                0.176        0.186           +0.009
+macros                    1.311        1.310           -0.000
+combinational and repair  1.791        1.784           -0.006
+total                     20.700       14.100          -6.600
+========================  ===========  ==============  =========
+
+The ECO's hold margin of 0.1 ns added 0.009 mW of hold cells. The clock-pin slew at the typical corner is 141 ps against 150 ps, with the bottom leaf level of buf_4.
+
