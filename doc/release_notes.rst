@@ -6,7 +6,20 @@ A release of ``pdaf_top`` is the final database, GDS and hand-off views that ``m
 Release 2.0
 -----------
 
-Release 2.0 is in progress on main. It is a full-layer revision for power, built from RTL, and must spend at most 17.4 mW on sign-off's workload run, against release 1.1's 20.53 mW. The saturating ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` counters of release 1.3 are in the RTL itself, and the testbench is release 1.3's. Its figures and its run of record will be added here when it is signed off.
+Release 2.0 is a full-layer revision for power, built from RTL. It spends **14.10 mW** on sign-off's workload run (``+test=workload``, func, typical corner), against the limit of 17.4 mW, release 1.1's 20.53 mW and the baseline's 20.70 mW (release 1.1's RTL with the counters folded in, runs/power_breakdown.rst). The saturating ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` counters of release 1.3 are in the RTL itself, and the testbench is release 1.3's, locked. Every other target of release 1.1 holds on its own run of record.
+
+The power comes from three changes, each chosen by a line of the baseline's breakdown (runs/power_recovery.rst has each step's expected and measured saving):
+
+- Twelve clock gates of their own, ``pdaf_clock_gate`` with ``test_se`` on the test enable, for the register banks that load rarely on the free-running clocks: the correlator's sequencer, words, curve writes and counters, the stream's FIFO and output words, the core status snapshot, the accumulator's band records and row counters, and the register block's configuration, gain word and read data. Every register keeps its load condition (:doc:`specification`, Clock gating). The accumulator's word gates open on ``comp_valid``.
+- Leaf levels of ``sg13g2_buf_4`` at the flops and ``sg13g2_buf_8`` above, in place of buf_8 and buf_16.
+- Placement of the gates: each gate serves registers that lie in one place (the correlator's and the accumulator's band gates are three each), a tap drives eight branches at most, and clk_reg's gates stand in place of its head buffer.
+
+The flow gained one more measured round of macro-pin hold at global route, ECO margins of 0.1 ns for hold and 20% for capacitance, and ECO buffers from buf_2 up. The spare groups added for reach are spread, the project's clock report, reset clear arcs and OCC simulation with delays read sign-off's extraction, and the metal-only change stage stays as the block's tool for a next change. Main no longer builds releases 1.1 and 1.3.
+
+Run of record
+~~~~~~~~~~~~~
+
+Release 2.0 is not yet declared. Its run of record, **signoff_rebuild_9**, built commit d02716b (``runs/signoff_rebuild_9.rst``): one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone with the lock folder beside it and an empty ``build/``. Its sign-off run gave **SIGNOFF PASS** with 30 checks passed, the lock and the ``power_mw`` goal among them, and commit 776bcfa holds the ``runs/signoff.csv`` that it wrote. Two of the project's own checks failed on that database: the reset clear arcs (three accumulator bank enables cleared after the next edge at the slow corner, by up to 1.242 ns) and the spares' reach (one logic cell 258 um from its nearest group against 250 um). ``make signoff`` therefore failed, and the release waits for both fixes and a new run of record.
 
 Release 1.3
 -----------
