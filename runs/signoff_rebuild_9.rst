@@ -40,7 +40,7 @@ clock report               pass    clk_core 2.177 to 2.452 ns, clk_rd 2.400 to 2
 reset clear arcs           FAIL    macro enables -1.242 ns setup at the slow corner (u_acc_l_a A_REN; u_acc_r_a A_REN -0.503, A_MEN -0.420), +0.593 ns hold
 =========================  ======  =====================================================================================================
 
-The clock report, the reset clear arcs and the OCC timed simulation read sign-off's SPEF of this run. The reset clear arcs passed on release 1.1's database with the same script and sign-off's extraction (+0.186 ns on the enables), and the cause of the new miss is not yet traced. The spares miss comes from the stage's new placement of the groups added for reach (runs/power_recovery.rst has the trials).
+The clock report, the reset clear arcs and the OCC timed simulation read sign-off's SPEF of this run. The reset clear arcs passed on release 1.1's database with the same script and sign-off's extraction (+0.186 ns on the enables), and the new miss runs from the synchroniser through its test-mode mux and four buf_1 repair buffers (edges of 0.3 to 0.4 ns) to the clear of ``u_accumulate.corr_bank``, and on through an ``sg13g2_o21ai_1`` driving 97 fF (a 1.48 ns edge) to the enables, 11.647 ns against 10.405 ns required. The flow's repairs never see it, since the timer leaves clear arcs out. The spares miss comes from the stage's new placement of the groups added for reach (runs/power_recovery.rst has the trials).
 
 Release run
 -----------

@@ -48,7 +48,7 @@ Every figure is from release 2.0's run of record `signoff_rebuild_9` (`make sign
 
 Open, from the run of record's own checks:
 
-- **Reset clear arcs.** The clear from clk_core's reset synchroniser reaches three accumulator bank enables after the next edge at the slow corner: -1.242 ns at `u_acc_l_a` A_REN, -0.503 ns at `u_acc_r_a` A_REN and -0.420 ns at its A_MEN, on sign-off's extraction (release 1.1: +0.186 ns). The rule is the specification's (Resets), so that no access starts while a macro is enabled. The cause is not yet traced.
+- **Reset clear arcs.** The clear from clk_core's reset synchroniser reaches three accumulator bank enables after the next edge at the slow corner: -1.242 ns at `u_acc_l_a` A_REN, -0.503 ns at `u_acc_r_a` A_REN and -0.420 ns at its A_MEN, on sign-off's extraction (release 1.1: +0.186 ns). The rule is the specification's (Resets), so that no access starts while a macro is enabled. The path runs from the synchroniser through its test-mode mux and a chain of four buf_1 repair buffers (0.3 to 0.4 ns edges) to the clear of `u_accumulate.corr_bank`, and on through an o21ai_1 driving 97 fF (a 1.48 ns edge) to the enables. The timer leaves clear arcs out, so no repair stage sees this path; the fix is to repair it with the clear arcs enabled, and it is not yet made.
 - **Spares' reach.** One logic cell, at (2,284, 1,314) um by the east edge, lies 258 um from its nearest spare group against the 250 um rule. The stage's new placement of the groups added for reach chose the point within reach farthest from the other groups, which spent the margin that the cells placed after the stage need. The fix is to keep that choice within part of the reach, and it is not yet made.
 
 Known weaknesses, each described in [doc/weaknesses.rst](doc/weaknesses.rst):
