@@ -19,7 +19,7 @@ The flow gained one more measured round of macro-pin hold at global route, ECO m
 Run of record
 ~~~~~~~~~~~~~
 
-Release 2.0 is not yet declared. Its run of record, **signoff_rebuild_9**, built commit d02716b (``runs/signoff_rebuild_9.rst``): one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone with the lock folder beside it and an empty ``build/``. Its sign-off run gave **SIGNOFF PASS** with 30 checks passed, the lock and the ``power_mw`` goal among them, and commit 776bcfa holds the ``runs/signoff.csv`` that it wrote. Two of the project's own checks failed on that database: the reset clear arcs (three accumulator bank enables cleared after the next edge at the slow corner, by up to 1.242 ns) and the spares' reach (one logic cell 258 um from its nearest group against 250 um). ``make signoff`` therefore failed, and the release waits for both fixes and a new run of record.
+Release 2.0 is not yet declared. Its run of record, **signoff_rebuild_9**, built commit d02716b (``runs/signoff_rebuild_9.rst``): one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone with the lock folder beside it and an empty ``build/``. Its sign-off run gave **SIGNOFF PASS** with 30 checks passed, the lock and the ``power_mw`` goal among them, and commit 776bcfa holds the ``runs/signoff.csv`` that it wrote. ``signoff run --release`` on the same build, with the checkout at 776bcfa, gave **SIGNOFF PASS** with 31 checks. Two of the project's own checks failed on that database: the reset clear arcs (three accumulator bank enables cleared after the next edge at the slow corner, by up to 1.242 ns) and the spares' reach (one logic cell 258 um from its nearest group against 250 um). ``make signoff`` therefore failed, and the release waits for both fixes and a new run of record.
 
 Release 1.3
 -----------

@@ -45,4 +45,4 @@ The clock report, the reset clear arcs and the OCC timed simulation read sign-of
 Release run
 -----------
 
-A ``signoff run --release`` on the same build started while the record's sign-off run was still checking DRC, with the checkout at d02716b, and passed 30 checks and failed only ``record``, since it read the older ``runs/signoff.csv`` (power 20.533 recorded against 14.1). A second release run, with the checkout at 776bcfa, which holds the run's ``runs/signoff.csv``, started at 17:29 and was still running when this record was written.
+A ``signoff run --release`` on the same build started while the record's sign-off run was still checking DRC, with the checkout at d02716b, and passed 30 checks and failed only ``record``, since it read the older ``runs/signoff.csv`` (power 20.533 recorded against 14.1). A second release run, with the checkout at 776bcfa, which holds the run's ``runs/signoff.csv``, started at 17:29 and ended at 17:45 with **SIGNOFF PASS**, 31 checks passed, the record check among them.

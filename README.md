@@ -2,7 +2,7 @@
 
 Aisne-PDAF is the phase-detect autofocus statistics engine of a stacked image sensor's logic die. It takes four 12-bit samples per cycle from the column readout, bins the left and right phase samples of every PD row, scales each bin by its gain, sums the bins over a band of PD rows and correlates left against right over 32 shifts in eight windows of 128 bins. The curves and their minima leave on a 32-bit valid/ready stream to the embedded-data packer. The block is one flat level, `pdaf_top`, in IHP SG13G2 at 118 MHz, with about 31,000 cells and eight SRAM macros.
 
-Release 2.0, a full-layer revision for power, is **not yet declared**. Its run of record, `signoff_rebuild_9` (`make signoff` from a fresh clone of d02716b), gave **SIGNOFF PASS** with 30 checks and the power goal met: **14.10 mW** on sign-off's workload run, against the limit of 17.4 mW and release 1.1's 20.53 mW, through clock gates of their own for the register banks that load rarely and leaf clock buffers of half the size (runs/power_recovery.rst). Two of the project's own checks failed on that database, the reset clear arcs and the spares' reach, so `make signoff` failed and the release waits for their fix and a new run of record. The saturating input counters of release 1.3 are in the RTL, and the testbench is release 1.3's.
+Release 2.0, a full-layer revision for power, is **not yet declared**. Its run of record, `signoff_rebuild_9` (`make signoff` from a fresh clone of d02716b), gave **SIGNOFF PASS** with 30 checks and the power goal met, and `signoff run --release` on the same build at 776bcfa passed 31 checks: **14.10 mW** on sign-off's workload run, against the limit of 17.4 mW and release 1.1's 20.53 mW, through clock gates of their own for the register banks that load rarely and leaf clock buffers of half the size (runs/power_recovery.rst). Two of the project's own checks failed on that database, the reset clear arcs and the spares' reach, so `make signoff` failed and the release waits for their fix and a new run of record. The saturating input counters of release 1.3 are in the RTL, and the testbench is release 1.3's.
 
 Releases 1.1 (commit 13df518) and 1.3 (commit dab399b) are signed off and rebuild from their own commits, and [doc/release_notes.rst](doc/release_notes.rst) gives each release's runs and rebuild steps. The specification, interface, integration notes, design review and weaknesses are the other documents in `doc/`, and [runs/table.rst](runs/table.rst) lists every implementation run.
 
