@@ -167,9 +167,89 @@ proc upsize_electrical_drivers {} {
     replace_cell [$inst getName] $cell
   }
 }
+# Reset clear arcs. A reset that a synchroniser launches clears the flops through
+# their clear arcs, and from their outputs it reaches the SRAM enables and
+# addresses and the data pins of flops without a reset, which must settle before
+# the next edge: scripts/reset_clear_timing.tcl judges exactly these endpoints on
+# sign-off's extraction. The flow's sessions time no clear arcs, so nothing
+# repaired them, and in signoff_rebuild_9 the accumulator bank's read enable came
+# 1.242 ns late at the slow corner, behind four buf_1 on the reset net and an
+# o21ai_1 driving 97 fF. Here the clear arcs are timed for one setup repair of
+# those endpoints alone: every other endpoint below the margin (the clear arcs
+# reach the data pins of reset flops and the ports too, where a reset flop clears
+# anyway) is set false for this repair only, and the exceptions and the clear arcs
+# are removed after it. The repairs of all paths follow.
+proc macro_instance {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  return [expr {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"}]
+}
+
+proc driven_by_logic {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc reset_clear_target {name} {
+  if {[regexp {^(.*)/[AB]_(MEN|WEN|REN|ADDR)(\[[0-9]+\])?$} $name -> inst] && [macro_instance $inst]} {
+    return 1
+  }
+  if {![regexp {^(.*)/(D|SCD)$} $name -> inst_name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set reset [$inst findITerm RESET_B]
+  return [expr {$reset eq "NULL" || ![driven_by_logic $reset]}]
+}
+
+proc reset_clear_endpoints {margin} {
+  set targets {}
+  set others {}
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[reset_clear_target $name]} {
+      lappend targets [list [get_property $path slack] $name]
+    } else {
+      lappend others $pin
+    }
+  }
+  return [list [lsort -real -index 0 $targets] $others]
+}
+
+proc repair_reset_clear {margin} {
+  sta::set_preset_clr_arcs_enabled 1
+  lassign [reset_clear_endpoints $margin] targets others
+  puts "eco reset clear: [llength $targets] endpoints below $margin ns, worst [lindex $targets 0]; [llength $others] other endpoints set false for this repair"
+  if {[llength $targets] > 0} {
+    if {[llength $others] > 0} {
+      set_false_path -setup -to $others
+    }
+    repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_buffer_removal \
+      -skip_gate_cloning -verbose
+    if {[llength $others] > 0} {
+      unset_path_exceptions -setup -to $others
+    }
+    lassign [reset_clear_endpoints $margin] targets others
+    puts "eco reset clear: after repair [llength $targets] endpoints below $margin ns, worst [lindex $targets 0]"
+  }
+  sta::set_preset_clr_arcs_enabled 0
+}
+
 # Buffer removal crashed here (signal 11 in UnbufferMove), so it is left out.
 if {$mode eq "func"} {
   upsize_electrical_drivers
+  repair_reset_clear $eco_reset_margin
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
     -skip_pin_swap -skip_buffer_removal -verbose
 }

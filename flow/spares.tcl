@@ -239,14 +239,18 @@ proc nearest_site {x y} {
   return $best
 }
 
-# Of the placeable points within reach of (x, y), the one farthest from every group
-# so far, nearest (x, y) among equals. Taking the nearest point alone put four groups
-# of release 1.1 within 60 um of each other, each just reaching a bin across a macro.
+# Of the placeable points within spare_spread of the planning reach of (x, y), the
+# one farthest from every group so far, nearest (x, y) among equals. Taking the
+# nearest point alone put four groups of release 1.1 within 60 um of each other,
+# each just reaching a bin across a macro; taking any point within the whole
+# reach put a group at its edge, and the cells that placement moved afterwards
+# lay 258 um from it in signoff_rebuild_9.
 proc reach_site {x y sites} {
   set best ""
+  set spread [expr {$::spare_spread * $::planning_reach}]
   dict for {key spans} $::row_spans {
     set site_y [expr {($key + 0.5) * $::spare_bin}]
-    set left_over [expr {$::planning_reach - abs($site_y - $y)}]
+    set left_over [expr {$spread - abs($site_y - $y)}]
     if {$left_over < 0} {
       continue
     }
@@ -281,10 +285,13 @@ proc reach_site {x y sites} {
   return [lrange $best 1 3]
 }
 
-# Each round serves the farthest bin by a group within reach of it. A bin that no
-# placeable point reaches is dropped with a warning, and the spares check then
-# reports its cells, so the loop ends.
-set planning_reach [expr {$spare_reach - $spare_bin}]
+# Each round serves the farthest bin by a group within reach of it, less the margin
+# for later stages. A bin between macros that no placeable point reaches within
+# that is served from the nearest point and leaves the loop, and one that no point
+# reaches within the reach itself is dropped with a warning, and the spares check
+# then reports its cells, so the loop ends.
+set hard_reach [expr {$spare_reach - $spare_bin}]
+set planning_reach [expr {$hard_reach - $spare_reach_margin}]
 set added 0
 while 1 {
   set farthest ""
@@ -307,11 +314,20 @@ while 1 {
   }
   lassign [reach_site {*}[lrange $farthest 1 2] $sites] offset site_x site_y
   if {$offset > $planning_reach} {
-    puts [format "spares: WARNING: no row within %.0f um of the bin at (%.0f, %.0f) um" \
-      $planning_reach {*}[lrange $farthest 1 2]]
     set all_bins [lsearch -all -inline -not -exact $all_bins \
       [lsearch -inline -glob $all_bins "[lindex $farthest 1] [lindex $farthest 2] *"]]
-    continue
+    if {$offset > $hard_reach} {
+      puts [format "spares: WARNING: no row within %.0f um of the bin at (%.0f, %.0f) um" \
+        $hard_reach {*}[lrange $farthest 1 2]]
+      continue
+    }
+    if {[lindex $farthest 0] <= $offset + 1e-6} {
+      puts [format "spares: the bin at (%.0f, %.0f) um keeps its group at %.0f um, the nearest row" \
+        {*}[lrange $farthest 1 2] [lindex $farthest 0]]
+      continue
+    }
+    puts [format "spares: the bin at (%.0f, %.0f) um is served from %.0f um, the nearest row" \
+      {*}[lrange $farthest 1 2] $offset]
   }
   set region_here ""
   set nearest ""

@@ -4,6 +4,12 @@
 # flow's own extraction, and 0.1 ns leaves several times that.
 set eco_setup_margin 0.1
 
+# Setup through the reset clear arcs, at the slow corner. The clear paths are
+# judged on sign-off's extraction by scripts/reset_clear_timing.tcl with no margin;
+# they carry the same 0.1 ns as setup and 0.1 ns more, since the reset nets are
+# among the longest nets of the block.
+set eco_reset_margin 0.2
+
 # Hold at the fast corner, with setup guarded by eco_setup_margin. The reroutes
 # of the later sessions take up to 40 ps from the hold that an earlier one
 # repaired (func fast 0.051 to 0.011 ns on the flow's extraction in the first

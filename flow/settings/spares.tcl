@@ -33,5 +33,14 @@ set spare_region_fanout 12
 # Bin size for finding the group sites
 set spare_bin 20.0
 
+# A group added for reach sits within this share of the planning reach of the
+# bin that it serves, so that the cells which later stages move keep a margin.
+set spare_spread 0.5
+
+# Reach kept back for the stages after the spares: the resize stage's port
+# buffers and the later placements moved the farthest logic cell of
+# signoff_rebuild_9 from 246 um at this stage to 258 um.
+set spare_reach_margin 20.0
+
 # Liberty's fanout limit binds tie cells too.
 set spare_tie_fanout 8
