@@ -68,3 +68,26 @@ Checks seen to fail
       SPARES CHECK FAILED: 1 findings
 
 - ``tests/cases/floorplan_spare_flop_untied.tcl`` takes one spare flop's scan enable off its tie cell (run with ``CASE_SOURCE`` and ``CASE_TARGET`` on the detailed placement of ``spares_trial``). The floorplan check then fails with ``scan flop spare_g02_accumulator_north_10 is on no chain``, and ``scripts/sim_chains.sh`` on the same database with ``CHAINS FAIL: ... chains 5542 flops, the netlist holds 5543 scan flops``.
+
+
+Release 2.0: spread groups, and the margin they spent
+-----------------------------------------------------
+
+Release 2.0's rebuild spreads the groups added for reach: each goes to the placeable point within reach of its bin that lies farthest from the groups placed so far, so that no four stand within 60 um as in release 1.1. In ``signoff_rebuild_9`` (fresh clone of d02716b) that choice put groups at the edge of the planning reach (230 um, the reach less a bin), and ``make flow-check-spares`` failed on the final database::
+
+    spares: 870 cells in 58 groups, 2.27% of 38271 logic cells
+    spares: farthest logic cell at (2284, 1314) um, 258 um from a group (Manhattan), limit 250
+    SPARES CHECK FAILED: 1 findings
+
+On that run's spares database the same check read 246 um at (2278, 1310) um: the planning reach leaves room for a bin's own cells and none for the cells that the resize stage, the clock tree and the repairs add or move afterwards, 12 um there.
+
+Two settings in flow/settings/spares.tcl now keep that room (commit ce6bbd2): ``spare_reach_margin`` (20 um) is held back from the planning reach, and ``spare_spread`` (0.5) keeps a spread group within half of the planning reach of the bin that it serves. A bin between macros that no row reaches within the margined reach is served from the nearest row, as long as that lies within the reach. The stage alone, run on ``signoff_rebuild_9``'s global placement (trial ``spares_margin_trial``, stage log and ``make flow-check-spares`` on its database)::
+
+    spares: the bin at (530, 630) um is served from 215 um, the nearest row
+    spares: the bin at (1150, 10) um is served from 220 um, the nearest row
+    total                33947 100.0%      61     915       27     0   671
+    spares: 915 cells in 61 groups, 2.70% of 33947 logic cells
+    spares: farthest logic cell at (522, 628) um, 224 um from a group (Manhattan), limit 250
+    SPARES CHECK PASSED
+
+A first version of the margin without the nearest-row rule dropped those two bins with a warning, and the check on its database failed at 273 um (522, 628). The final figure is the next run of record's.
