@@ -97,7 +97,7 @@ Spare groups added for reach can cluster
 
 Each group added for reach goes to the placeable point nearest the farthest bin, so added groups can cluster. Four stand within 60 um of each other in the compensator's region (``runs/spares.rst``). The spares' share is counted on logic cells, and the sign-off size check counts the synthesis netlist and does not see them.
 
-**The clustering is addressed in release 2.0, see its run of record.** Release 2.0 places each group added for reach at the point within reach farthest from the groups placed so far.
+**The clustering is addressed in release 2.0, see its run of record.** Release 2.0 places each group added for reach at the point within half of the planning reach of its bin that lies farthest from the groups placed so far, with 20 um of the reach kept for later stages (``runs/spares.rst``).
 
 Power figures
 -------------
