@@ -89,10 +89,17 @@ dict for {name net} $clock_nets {
 # The resizer leaves dont_touch nets and cells alone. Sinks can't be dont_touch,
 # since a hold buffer ahead of their pins changes their connections, so flops
 # and latches are kept from resizing by dont_use instead.
+# An integrated clock gate stays free: its master is dont_use and has no other
+# size, so no repair can change it, and its enable is a data net that a repair may
+# buffer. Held dont_touch, it stopped repair_design in signoff_rebuild_10 (RSZ-3006,
+# no buffer can go before the dont_touch GATE pin of u_correlate.g_group[0]'s gate).
 dict for {name net} $clock_nets {
   $net setDoNotTouch 1
 }
 dict for {name inst} $clock_cells {
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
   $inst setDoNotTouch 1
 }
 set_dont_use {sg13g2_*df* sg13g2_dlh* sg13g2_dll*}
