@@ -35,3 +35,13 @@ The same session of ``signoff_rebuild_9`` read setup 0.390 and hold 0.029 ns aft
     unreset flops               2.630      0.767  u_input.u_sync_enable.stage1$_DFF_P_/D, u_input.u_sync_enable.q$_DFF_P_/SCD
 
 The judged figure, on sign-off's extraction, is the next run of record's.
+
+The record run of that commit, ``signoff_rebuild_10``, stopped in the same session before the reset repair: repair_design could not buffer the enable net of ``u_correlate.g_group[0]``'s clock gate, whose cell the session held dont_touch (RSZ-3006). Commit 2e59712 leaves the integrated clock gates free, since their master is dont_use and has no other size. Trial ``eco_gate_trial``: the func session of 2e59712 on ``signoff_rebuild_10``'s capture database, with the flow's extraction (stage log, then the check with the flow's extraction in place of sign-off's, as above)::
+
+    eco reset clear: 3 endpoints below 0.2 ns, worst -1.286831 u_acc_l_a.u_macro/A_REN; 1205 other endpoints set false for this repair
+    eco reset clear: after repair 0 endpoints below 0.2 ns, worst
+    eco func after, slow: setup 0.473 ns, hold 0.319 ns
+    eco func after, fast: setup 2.472 ns, hold 0.098 ns
+    macro enables               0.425      0.584  u_acc_l_a.u_macro/A_REN, u_rowbuf_l.u_macro/A_MEN
+
+``make flow-check-spares`` on that ECO database (the spares of commit ce6bbd2, which 2e59712 keeps): 915 cells in 61 groups, 2.39% of 38,255 logic cells, farthest logic cell at (1156, 13) um, 233 um from a group.
