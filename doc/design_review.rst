@@ -297,7 +297,7 @@ Release 1.3 (commit dab399b, run of record signoff_rebuild_8) was reviewed befor
    * - Y4
      - Four spare groups added for reach stood within 60 um of each other in the compensator's region, each placed at the point nearest a farthest bin.
      - minor
-     - A group added for reach goes to the placeable point within reach of the bin that lies farthest from the groups so far.
+     - A group added for reach goes to the placeable point within half of the planning reach of its bin that lies farthest from the groups so far, and 20 um of the reach are kept for later stages; the first version, which spread over the whole reach, left a logic cell 258 um from a group in signoff_rebuild_9 (runs/spares.rst).
      - ``make flow-check-spares`` and the spares stage's log in the run of record of release 2.0
 
 Findings of the power plan's review

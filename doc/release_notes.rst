@@ -6,7 +6,7 @@ A release of ``pdaf_top`` is the final database, GDS and hand-off views that ``m
 Release 2.0
 -----------
 
-Release 2.0 is a full-layer revision for power, built from RTL. It spends **14.10 mW** on sign-off's workload run (``+test=workload``, func, typical corner), against the limit of 17.4 mW, release 1.1's 20.53 mW and the baseline's 20.70 mW (release 1.1's RTL with the counters folded in, runs/power_breakdown.rst). The saturating ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` counters of release 1.3 are in the RTL itself, and the testbench is release 1.3's, locked. Every other target of release 1.1 holds on its own run of record.
+Release 2.0 is a full-layer revision for power, built from RTL. It spends **14.125 mW** on sign-off's workload run (``+test=workload``, func, typical corner), against the limit of 17.4 mW, release 1.1's 20.53 mW and the baseline's 20.70 mW (release 1.1's RTL with the counters folded in, runs/power_breakdown.rst). The saturating ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` counters of release 1.3 are in the RTL itself, and the testbench is release 1.3's, locked. Every other target of release 1.1 holds on its own run of record.
 
 The power comes from three changes, each chosen by a line of the baseline's breakdown (runs/power_recovery.rst has each step's expected and measured saving):
 
@@ -14,12 +14,20 @@ The power comes from three changes, each chosen by a line of the baseline's brea
 - Leaf levels of ``sg13g2_buf_4`` at the flops and ``sg13g2_buf_8`` above, in place of buf_8 and buf_16.
 - Placement of the gates: each gate serves registers that lie in one place (the correlator's and the accumulator's band gates are three each), a tap drives eight branches at most, and clk_reg's gates stand in place of its head buffer.
 
-The flow gained one more measured round of macro-pin hold at global route, ECO margins of 0.1 ns for hold and 20% for capacitance, and ECO buffers from buf_2 up. The spare groups added for reach are spread, the project's clock report, reset clear arcs and OCC simulation with delays read sign-off's extraction, and the metal-only change stage stays as the block's tool for a next change. Main no longer builds releases 1.1 and 1.3.
+The flow gained one more measured round of macro-pin hold at global route, ECO margins of 0.1 ns for hold and 20% for capacitance, ECO buffers from buf_2 up, and a repair of the reset clear paths in the ECO's func session with the clear arcs timed (runs/reset_clear_repair.rst). The spare groups added for reach are spread, with 20 um of the reach kept for later stages (runs/spares.rst), the project's clock report, reset clear arcs and OCC simulation with delays read sign-off's extraction, and the metal-only change stage stays as the block's tool for a next change. Main no longer builds releases 1.1 and 1.3.
 
 Run of record
 ~~~~~~~~~~~~~
 
-Release 2.0 is not yet declared. Its run of record, **signoff_rebuild_9**, built commit d02716b (``runs/signoff_rebuild_9.rst``): one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone with the lock folder beside it and an empty ``build/``. Its sign-off run gave **SIGNOFF PASS** with 30 checks passed, the lock and the ``power_mw`` goal among them, and commit 776bcfa holds the ``runs/signoff.csv`` that it wrote. ``signoff run --release`` on the same build, with the checkout at 776bcfa, gave **SIGNOFF PASS** with 31 checks. Two of the project's own checks failed on that database: the reset clear arcs (three accumulator bank enables cleared after the next edge at the slow corner, by up to 1.242 ns) and the spares' reach (one logic cell 258 um from its nearest group against 250 um). ``make signoff`` therefore failed, and the release waits for both fixes and a new run of record.
+Release 2.0 stands at commit **0a2c3ae**, the first commit that holds its run of record's ``runs/signoff.csv``. The run of record, **signoff_rebuild_11**, built commit 2e59712, which has the same build inputs (``runs/signoff_rebuild_11.rst``): one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone with the lock folder beside it and an empty ``build/``, from 19:36 to 21:26 (110 minutes). Its sign-off run gave **SIGNOFF PASS** with 30 checks passed, the lock and the ``power_mw`` goal among them, and every own check passed, the clock report, the reset clear arcs and the OCC simulation with delays on sign-off's extraction. ``signoff run --release`` on the same build, with the checkout at 0a2c3ae, gave **SIGNOFF PASS** with 31 checks, record 18 of 18.
+
+Two earlier record runs did not make the release. **signoff_rebuild_9** (commit d02716b, ``runs/signoff_rebuild_9.rst``) passed sign-off at 14.10 mW, and two own checks failed: the reset clear arcs (three accumulator bank enables cleared up to 1.242 ns after the next edge at the slow corner) and the spares' reach (one logic cell 258 um from its nearest group against 250 um). **signoff_rebuild_10** (commit ce6bbd2, with both fixes) stopped in the ECO's func session on a clock gate held dont_touch (RSZ-3006), which 2e59712 fixed (``runs/reset_clear_repair.rst``).
+
+Release 2.0 rebuilds at 0a2c3ae beside the present lock, whose limits and testbench are its own; ``signoff lock`` must end with ``LOCK PASS`` before the build starts. In a new folder beside the lock folder that ``signoff help`` names::
+
+    git clone REPOSITORY pdaf && cd pdaf && git checkout 0a2c3ae
+    make signoff                    # with build/ empty
+    signoff run signoff/pdaf_top.toml --release --out build/signoff-release
 
 Release 1.3
 -----------

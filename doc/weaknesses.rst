@@ -47,7 +47,7 @@ Mutant 107 of the mutants check, ``u_accumulate.u_req_sync.stage2 is never reset
 Mutants survive because of the gating RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutants check draws its sample from the RTL, and the gating RTL brings mutants that the locked bench can't show. In the run of record (signoff_rebuild_9, 27 of 30 and 19 of 20 control mutants caught, both above the bars) they are a stuck hold path on ``u_regs.gain_high[18]``, which behind its gate shows only when the register is read back after another write, the test enable inverted at ``u_correlate.u_gate_curve``'s SCE, which holds the gate open in func and changes power, not function, since every register keeps its load condition, and ``u_correlate.left_bin`` never reset, which the sequencer loads at every band start before use. In the bench run of ``make test`` the sample held ``close_band`` stuck at 1 as ``u_accumulate.closed_end``'s load condition, which changes it only in cycles whose value is overwritten before use. The testbench is locked in release 2.0, so a better test waits for it to be unlocked (:doc:`design_review`, Findings of the gating plan's review).
+The mutants check draws its sample from the RTL, and the gating RTL brings mutants that the locked bench can't show. In the run of record (signoff_rebuild_11, 27 of 30 and 19 of 20 control mutants caught, both above the bars, with the same survivors as signoff_rebuild_9) they are a stuck hold path on ``u_regs.gain_high[18]``, which behind its gate shows only when the register is read back after another write, the test enable inverted at ``u_correlate.u_gate_curve``'s SCE, which holds the gate open in func and changes power, not function, since every register keeps its load condition, and ``u_correlate.left_bin`` never reset, which the sequencer loads at every band start before use. In the bench run of ``make test`` the sample held ``close_band`` stuck at 1 as ``u_accumulate.closed_end``'s load condition, which changes it only in cycles whose value is overwritten before use. The testbench is locked in release 2.0, so a better test waits for it to be unlocked (:doc:`design_review`, Findings of the gating plan's review).
 
 Fault (d) cuts a chain link chosen by name
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -54,20 +54,22 @@ gating_trial_3
 Run of record
 -------------
 
-signoff_rebuild_9 (``make signoff`` from a fresh clone of d02716b) read **14.10 mW**, 6.60 mW below the baseline and 3.30 mW inside the limit. By group, from the two runs' ``power/instances.tsv`` (runs/power_breakdown.rst and runs/power_breakdown_2_0.rst):
+signoff_rebuild_11 (``make signoff`` from a fresh clone of 2e59712, the run of record of release 2.0) read **14.125 mW**, 6.575 mW below the baseline and 3.275 mW inside the limit. By group, from the two runs' ``power/instances.tsv`` (runs/power_breakdown.rst and runs/power_breakdown_2_0.rst):
 
 ========================  ===========  ==============  =========
 group                     baseline mW  release 2.0 mW  change mW
 ========================  ===========  ==============  =========
-flops                     10.637       7.108           -3.530
-clock tree, leaf levels   5.541        2.515           -3.026
-clock tree, other cells   1.191        1.128           -0.063
+flops                     10.637       7.109           -3.528
+clock tree, leaf levels   5.541        2.532           -3.009
+clock tree, other cells   1.191        1.139           -0.052
 clock gates               0.053        0.069           +0.016
-hold cells                0.176        0.186           +0.009
-macros                    1.311        1.310           -0.000
-combinational and repair  1.791        1.784           -0.006
-total                     20.700       14.100          -6.600
+hold cells                0.176        0.188           +0.012
+macros                    1.311        1.310           -0.001
+combinational and repair  1.791        1.778           -0.013
+total                     20.700       14.125          -6.575
 ========================  ===========  ==============  =========
 
-The ECO's hold margin of 0.1 ns added 0.009 mW of hold cells. The clock-pin slew at the typical corner is 141 ps against 150 ps, with the bottom leaf level of buf_4.
+signoff_rebuild_9 (``make signoff`` from a fresh clone of d02716b), whose own checks failed the reset clear arcs and the spares' reach, read 14.100 mW on the same RTL; release 2.0's fixes for those two (runs/reset_clear_repair.rst, runs/spares.rst) came with 25 uW more: 17 uW in the leaf levels, 11 uW in the other clock cells (79 clock pad buffers against 77), 2 uW of hold cells, 1 uW of flops, and 6 uW less in the combinational cells and repairs. Which part of that comes from the changed placement and which from the repairs was not separated.
+
+The ECO's hold margin of 0.1 ns added 0.012 mW of hold cells. The clock-pin slew at the typical corner is 146 ps against 150 ps, with the bottom leaf level of buf_4.
 
