@@ -40,6 +40,18 @@ clock report               pass    clk_core 2.117 to 2.330 ns, clk_rd 2.398 to 2
 reset clear arcs           pass    macro enables +0.440 ns setup slow (u_acc_l_a A_REN), +0.617 ns hold fast; addresses +1.457 / +0.807 ns
 =========================  ======  =====================================================================================================
 
+Insertion and skew of the gated trees by domain and mode (``make clock-report`` on sign-off's slow SPEF, 5% OCV; every sink of each domain, the gates' branches among them; limits 2.7 ns on clk_core and clk_rd and 0.6 ns of skew)::
+
+    domain   mode     clock      sinks  min (ns) mean (ns)  max (ns)    skew  verdict
+    clk_core func     clk_core    5040     2.119     2.205     2.330   0.211  pass
+    clk_rd   func     clk_rd       280     2.403     2.451     2.551   0.148  pass
+    clk_reg  func     clk_reg      232     2.218     2.272     2.428   0.210  pass
+    clk_core capture  clk_core    5040     2.117     2.203     2.329   0.211  pass
+    clk_rd   capture  clk_rd       280     2.398     2.447     2.547   0.148  pass
+    clk_reg  capture  scan_clk     232     2.236     2.291     2.446   0.210  pass
+
+The latest clk_core pin, ``u_correlate.busy`` on the free-running clock, is at 2.330 ns against 2.7 ns, with the OCC and every gate inside the tree. clk_rd has no new gate, and its latest pin is at 2.551 ns (P4 of doc/design_review.rst).
+
 The clock report, the reset clear arcs and the OCC timed simulation read sign-off's SPEF of this run. Insertion is at most 2.551 ns (clk_rd, func) against 2.7 ns, with the OCCs and every clock gate inside the trees. The reset clear arcs passed because the ECO's func session repaired them with the clear arcs timed: it found three endpoints below its 0.2 ns margin, the worst -1.287 ns at ``u_acc_l_a`` A_REN on the flow's extraction, and left none (stage log; ``runs/reset_clear_repair.rst``). The spares' farthest logic cell lies 17 um inside the 250 um reach (``runs/spares.rst``).
 
 The ECO sessions on the flow's extraction (stage logs): shift repaired to setup +2.889 ns (slow) and hold +0.102 ns (fast), capture to +0.495 ns and +0.102 ns, and func read setup +0.473 ns and hold +0.098 ns at the fast corner after its reroute.
