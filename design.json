@@ -21,7 +21,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.474, "target_ns": 8.474},
+    {"port": "clk_core", "period_ns": 8.0, "target_ns": 8.0},
     {"port": "clk_rd", "period_ns": 8.333, "target_ns": 8.333},
     {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0},
     {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}

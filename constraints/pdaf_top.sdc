@@ -26,9 +26,10 @@ proc pdaf_occ_mux {occ} {
     error "pdaf_top.sdc: no clock mux u_mux in $occ"
 }
 
-# core clock
-create_clock -name clk_core -period 8.474 [get_ports clk_core]
-set_clock_uncertainty -setup 0.255 [get_clocks clk_core]
+# core clock, 125 MHz: the grade that the SRAMs' read at the slow corner allows.
+# The setup uncertainty is 3% of the period.
+create_clock -name clk_core -period 8.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.24 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # readout clock
@@ -252,9 +253,11 @@ set asynchronous_inputs [get_ports {rst_core_n rst_rd_n rst_reg_n test_occ_core 
 # These inputs are asynchronous. The resets reach the reset synchronisers,
 # the OCC flops and, through the test bypass, every flop. The capture
 # enables reach only the OCC synchronisers on the raw clocks. The zero
-# delays above only give each a clock. We bound them to 8 ns, under the
-# shortest functional period, and cut hold.
-set_max_delay 8.0 -ignore_clock_latency -from $asynchronous_inputs
+# delays above only give each a clock. We bound them to 7.5 ns, one period
+# of the fastest functional clock (clk_core, 8.0 ns) less the 0.5 ns by which
+# two domains' insertion delays can differ, and cut hold.
+set pdaf_crossing_bound 7.5
+set_max_delay $pdaf_crossing_bound -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 
 # clock crossings
@@ -265,24 +268,26 @@ proc pdaf_crossing {from to bound} {
 
 if {$func} {
     # Each crossing is a synchronised level or data held by a synchronised
-    # handshake. We bound each one to 8 ns, under one period of the faster
-    # clock of the pair, so a level reaches its first stage within one
-    # receiving cycle and held data settles before its request is seen.
-    pdaf_crossing clk_rd clk_core 8.0
-    pdaf_crossing clk_core clk_rd 8.0
-    pdaf_crossing clk_reg clk_core 8.0
-    pdaf_crossing clk_core clk_reg 8.0
-    pdaf_crossing clk_reg clk_rd 8.0
-    pdaf_crossing clk_rd clk_reg 8.0
+    # handshake. We bound each one to 7.5 ns, one period of the faster clock
+    # of the pair (at most clk_core's 8.0 ns) less the 0.5 ns by which the two
+    # domains' insertion delays can differ, since the bound ignores clock
+    # latency. A level then reaches its first stage within one receiving
+    # cycle and held data settles before its request is seen.
+    pdaf_crossing clk_rd clk_core $pdaf_crossing_bound
+    pdaf_crossing clk_core clk_rd $pdaf_crossing_bound
+    pdaf_crossing clk_reg clk_core $pdaf_crossing_bound
+    pdaf_crossing clk_core clk_reg $pdaf_crossing_bound
+    pdaf_crossing clk_reg clk_rd $pdaf_crossing_bound
+    pdaf_crossing clk_rd clk_reg $pdaf_crossing_bound
 }
 
 if {$capture} {
     # The domains capture in turn, so the crossings carry no at-speed
-    # target. We keep the functional 8 ns bound on them and cut hold.
-    pdaf_crossing clk_rd clk_core 8.0
-    pdaf_crossing clk_core clk_rd 8.0
-    pdaf_crossing scan_clk clk_core 8.0
-    pdaf_crossing clk_core scan_clk 8.0
-    pdaf_crossing scan_clk clk_rd 8.0
-    pdaf_crossing clk_rd scan_clk 8.0
+    # target. We keep the functional 7.5 ns bound on them and cut hold.
+    pdaf_crossing clk_rd clk_core $pdaf_crossing_bound
+    pdaf_crossing clk_core clk_rd $pdaf_crossing_bound
+    pdaf_crossing scan_clk clk_core $pdaf_crossing_bound
+    pdaf_crossing clk_core scan_clk $pdaf_crossing_bound
+    pdaf_crossing scan_clk clk_rd $pdaf_crossing_bound
+    pdaf_crossing clk_rd scan_clk $pdaf_crossing_bound
 }

@@ -23,5 +23,6 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8474
+# clk_core period from design.json, in ps
+export ABC_CLOCK_PERIOD_IN_PS := $(shell python3 -c 'import json; print(round(1000 * next(c["period_ns"] for c in json.load(open("$(PROJECT_ROOT)/design.json"))["clocks"] if c["port"] == "clk_core")))')
 export REMOVE_ABC_BUFFERS = 1

@@ -10,12 +10,13 @@ workload = "test=workload"
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
 [timing]
-max_delay_ns = 8.0
+max_delay_ns = 7.5
+# core grade of release 3.0: 125 MHz, set by the SRAMs' read at the slow corner
 [[timing.clock]]
 name = "clk_core"
 modes = ["func", "capture"]
-period_ns = 8.474
-uncertainty_ns = [0.05, 0.255]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.24]
 [[timing.clock]]
 name = "clk_rd"
 modes = ["func", "capture"]
@@ -76,7 +77,7 @@ max = 2800
 figure = "die_area_um2"
 min = 3535000
 max = 3536000
-# power recovery of release 2.0: at least 15% below release 1.1's 20.53 mW on the same workload run
+# power recovery of release 2.0: at least 15% below release 1.1's 20.53 mW; held at the 125 MHz grade
 [[goal]]
 figure = "power_mw"
 max = 17.4

@@ -32,8 +32,8 @@ sdc = ["constraints/pdaf_top.sdc"]
 [[timing.clock]]
 name = "clk_core"
 modes = ["shift"]
-period_ns = 8.474
-uncertainty_ns = [0.05, 0.255]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.24]
 
 [[timing.clock]]
 name = "clk_rd"
