@@ -14,7 +14,7 @@ include flow/backend.mk
 include flow/views.mk
 include flow/change.mk
 
-.PHONY: help test ci model-test change-test bench occ-sim occ-netlist-sim occ-timed-sim reset-sim chain-sim early port-slack signoff signoff-run own-checks clean
+.PHONY: help test ci model-test change-test bench occ-sim occ-netlist-sim occ-timed-sim reset-sim chain-sim early port-slack timing-classes signoff signoff-run own-checks clean
 
 help:
 	@echo "make test           CI: model, change stage's scripts, bench and mutants, OCC and reset simulations, flow through global placement, early sign-off"
@@ -63,7 +63,7 @@ early: $(FLOW_BUILD)/5_1_spares.odb
 
 # the change stage's scripts on small made-up cases
 change-test:
-	python3 -m unittest tests.test_change
+	python3 -m unittest tests.test_change tests.test_clock_figures
 
 # the test command of CI
 test ci: model-test change-test bench occ-sim reset-sim flow-ci early
@@ -71,6 +71,12 @@ test ci: model-test change-test bench occ-sim reset-sim flow-ci early
 # sign-off of the whole design from a clean build
 OWN_CHECKS := occ-sim occ-netlist-sim occ-timed-sim reset-sim flow-check-floorplan flow-check-spares clock-report reset-clear chain-sim views-check port-slack
 own-checks: $(OWN_CHECKS)
+
+# near-critical paths of the final database by launch and capture unit, on
+# sign-off's extraction (TIMING_CLASS_BOUNDS: setup and hold slack bounds)
+TIMING_CLASS_BOUNDS ?= 0.35 0.1
+timing-classes:
+	scripts/timing_classes.sh $(FLOW_BUILD)/6_final.odb $(SIGNOFF_SPEF_DIR) build/timing-classes $(TIMING_CLASS_BOUNDS)
 
 # worst slack of each port group per mode and corner, on the final database
 port-slack:

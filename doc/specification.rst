@@ -150,7 +150,7 @@ Clocks, modes and resets
 ================  =========================  ===========  ========================
 clock             source                     period       setup / hold uncertainty
 ================  =========================  ===========  ========================
-clk_core          logic-die PLL              8.474 ns     0.255 / 0.05 ns
+clk_core          logic-die PLL              8.0 ns       0.24 / 0.05 ns
 clk_rd            readout timing generator   8.333 ns     0.25 / 0.05 ns
 clk_reg           sensor sequencer           20 ns        0.6 / 0.05 ns
 scan_clk          test controller            40 ns        1.2 / 0.05 ns
@@ -239,7 +239,7 @@ Memories
 
 Every macro sits behind a wrapper (``pdaf_sram_2p_512x32``, ``pdaf_sram_1p_512x64``, ``pdaf_sram_1p_512x32``) that ties the BIST inputs inactive, the bit masks to ones, and A_DLY and B_DLY high. Memory test is not part of this block.
 
-The macros' clock-to-output is 6.3 to 6.9 ns at the slow corner (6.56 to 6.86 ns for the two-port macro), which leaves about 0.9 ns of the 8.474 ns period once the derate, the uncertainty and a flop's setup are taken off. Read data is therefore registered at the macro pins with no logic in front of the register. The accumulator's read-add-write is fixed at two cycles per word: each macro of the accumulating bank repeats read, read, write, write over two words, and the registered read data passes through the adder and write mux to the macro input in the next cycle. The row buffers and the gain table are read once every two cycles.
+The macros' clock-to-output is 6.3 to 6.9 ns at the slow corner (6.56 to 6.86 ns for the two-port macro), or up to 7.24 ns with the 5% derate, which leaves 0.2 to 0.5 ns of the 8.0 ns period once the uncertainty and a scan flop's setup of about 0.33 ns are taken off. Read data is therefore registered at the macro pins with no logic in front of the register. The accumulator's read-add-write is fixed at two cycles per word: each macro of the accumulating bank repeats read, read, write, write over two words, and the registered read data passes through the adder and write mux to the macro input in the next cycle. The row buffers and the gain table are read once every two cycles.
 
 Size
 ----
@@ -372,6 +372,37 @@ Release 1.3 used this stage to make ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` stop
 
 Release 1.2 (superseded) made the discarded counter's change of seven new cells on fill sites, because its stage took a spare only within a fixed 250 um and mapped only one- and two-gate patches onto spares. It rebuilds from its own commit and is not built on main.
 
+Core grade of 125 MHz
+---------------------
+
+Release 3.0 runs clk_core at 8.0 ns (125 MHz) instead of 8.474 ns. The SRAMs set the grade: a read needs 7.0 to 7.6 ns before wire and skew at the slow corner, so 7.4 ns (135 MHz) leaves nothing on the accumulator banks and the row buffers. The function, the lane count, the outline and the cycle counts are those of release 2.0, and no stage is added, so ``row_cycles`` stays at 1,029 of 1,030, a band at 1,096 of 1,300 and the latency at 2,410 of 2,800 cycles.
+
+We timed release 2.0's routed database with the new constraints on sign-off's extraction before changing anything (runs/speed_grade_paths.rst). Setup failed at one endpoint per mode, in the compensator's multiplier, by 1 ps, and the reset clear arcs failed by 19 ps at ``u_acc_l_a`` A_REN. Hold and every other class passed. The changes below address those two classes at their cause.
+
+Macro enables
+~~~~~~~~~~~~~
+
+Every enable pin of every macro (A_MEN, A_WEN and A_REN, and B_MEN and B_REN of the row buffers) is driven by a flop that the domain's reset clears, with nothing but wire and buffers between the flop's output and the pin. The single-port wrappers take separate ``men``, ``wen`` and ``ren`` inputs instead of ``cs`` and ``we``, so the gates that used to form A_WEN and A_REN are gone. A cleared enable then reaches its pin one clear arc and one net after the reset, instead of through the controller's logic (about 4 ns at ``u_acc_l_a`` A_REN in release 2.0).
+
+Each enable flop is loaded with the value that the enable's logic would have in the next cycle, computed from the next-state values of the registers that it reads. Every macro therefore sees exactly the same access in exactly the same cycle as before, and the read data returns when it did. For example, the accumulator's even read ``read_even`` is ``comp_valid & ~comp_index[0]``, so its flop is loaded with the compensator's ``read_pipe[3]`` (the next ``comp_valid``) and the next ``comp_index[0]``, and the compensator's row-buffer read ``read_now`` is loaded from the accumulator's next ``row_start``. The addresses and write data stay combinational, since the clear can't start an access once the enables are low.
+
+The check is that the macro pins carry the same values in every cycle: the testbench's tests run on release 2.0's RTL and on this one with every macro input pin traced at each clock edge, and the traces must be identical.
+
+Multiplier select
+~~~~~~~~~~~~~~~~~
+
+The compensator's four multipliers take left or right bins and gains through a select, ``read_pipe[2]``, that also drives the pipeline enable and the output loads. It sits on the free-running clk_core, while the product registers sit behind ``u_gate_product``, which arrives about 0.24 ns earlier. The select gets its own flop, ``right_phase``, loaded from ``read_pipe[1]`` behind ``u_gate_product``, so it shares the product registers' branch and drives only the operand muxes. The gate is open whenever ``read_pipe`` is not all zero, and the flop then holds the same value as ``read_pipe[2]`` in every cycle.
+
+Reset trees
+~~~~~~~~~~~
+
+Each domain's reset reaches its flops through the synchroniser and the test bypass mux, and from the mux output the flow builds a buffer tree after global placement (``flow/reset_tree.tcl``). The sinks (every RESET_B pin of the domain) are split by recursive bisection of their positions, alternating the longer side, into leaf clusters of at most 24 pins, each driven by a ``sg13g2_buf_4`` at its centre. Leaf buffers are then joined eight at a time by ``sg13g2_buf_8`` at their centre, and so on up to one root buffer beside the mux. The tree's nets stay out of the placement stage's buffering, so the resizer does not replace the tree with a chain of ``sg13g2_buf_1``, but later stages may resize its buffers and repair its slew. In release 2.0 the repair built that chain, and the clear reached ``u_accumulate.band_bank`` 2.3 ns after the mux at the slow corner.
+
+Paths left as they are
+~~~~~~~~~~~~~~~~~~~~~~
+
+The other classes that the plan expected to fail passed on release 2.0's database at 8.0 ns, and they keep their design: the row-buffer reads into the compensator with +0.232 ns and the accumulator's reads with +0.321 ns (read registers at the pins, no wire share to speak of, the macro clock pin 0.12 to 0.27 ns later than the register's), the stream's ``crv_ready`` into the output word with +0.267 ns, and the accumulator's read-add-write into the macro with +0.318 ns. The macro clock pins therefore stay balanced with the flops, and no early macro clock is built. The run of record gives their slack again.
+
 RTL freeze
 ----------
 
@@ -384,4 +415,4 @@ Two RTL changes came after the freeze, each with its report in ``runs/``. The ac
 Repair margins
 --------------
 
-The flow repairs against larger margins than sign-off judges, because each later stage moves the figures. Placement and the clock-tree stage repair setup to 0 ns on placement parasitics, which read about 0.6 ns pessimistic against routing. Hold is repaired with 0.1 ns of margin at the clock-tree stage (0.6 ns of setup guard), in shift mode and at global route (0.1 ns of setup guard), and each SRAM input pin that misses hold gets its own delay cell only where 1.0 ns of setup remains. Global route repairs slew and capacitance with margins of 30% and 40%, since its parasitics read long nets up to a third short. The ECO on the routed block then repairs on extracted parasitics at both corners, with the margins given in ``flow/settings/eco.tcl``, and touches no clock cell. It repairs hold in shift and in capture first, one session each because one session reads one mode's SDC, and then setup, hold and slew in func, with setup guarded in each session. The func session first repairs the reset clear paths of the Resets section alone, with the flops' clear arcs timed and 0.2 ns of margin; the timer leaves clear arcs out otherwise, and no other stage sees those paths (``runs/reset_clear_repair.rst``). The test-mode hold paths that func does not time are scan paths and the paths that func bounds as crossings by ``set_max_delay``, whose 8 ns bound leaves room for hold delay. The thread count is fixed at 4 up to detailed placement and 8 after it, so a rebuild repeats.
+The flow repairs against larger margins than sign-off judges, because each later stage moves the figures. Placement and the clock-tree stage repair setup to 0 ns on placement parasitics, which read about 0.6 ns pessimistic against routing. Hold is repaired with 0.1 ns of margin at the clock-tree stage (0.6 ns of setup guard), in shift mode and at global route (0.1 ns of setup guard), and each SRAM input pin that misses hold gets its own delay cell only where 1.0 ns of setup remains. Global route repairs slew and capacitance with margins of 30% and 40%, since its parasitics read long nets up to a third short. The ECO on the routed block then repairs on extracted parasitics at both corners, with the margins given in ``flow/settings/eco.tcl``, and touches no clock cell. It repairs hold in shift and in capture first, one session each because one session reads one mode's SDC, and then setup, hold and slew in func, with setup guarded in each session. The func session first repairs the reset clear paths of the Resets section alone, with the flops' clear arcs timed and 0.2 ns of margin; the timer leaves clear arcs out otherwise, and no other stage sees those paths (``runs/reset_clear_repair.rst``). The test-mode hold paths that func does not time are scan paths and the paths that func bounds as crossings by ``set_max_delay``, whose 7.5 ns bound leaves room for hold delay. The thread count is fixed at 4 up to detailed placement and 8 after it, so a rebuild repeats.

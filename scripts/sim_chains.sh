@@ -19,12 +19,18 @@ fail() {
   exit 1
 }
 
-for file in "$database" "$report" tests/chain_tb.sv scripts/chain_netlist.tcl "${models[@]}"; do
+for file in "$database" "$report" tests/chain_tb.sv scripts/chain_netlist.tcl scripts/clock_figures.py "${models[@]}"; do
   [ -f "$file" ] || fail "no $file"
 done
+
+# clock periods and setup uncertainties from design.json and the SDC
+figures=$(python3 scripts/clock_figures.py) || fail "no clock figures"
+read -ra clock_defines <<< "$figures"
+
 rm -rf "$out"
 mkdir -p "$out"
 echo "database $database"
+echo "clock figures: $figures"
 
 # netlist
 if ! CHAIN_DB=$database CHAIN_OUT=$out timeout 600 openroad -threads 2 -no_init -no_splash -exit \
@@ -50,7 +56,7 @@ done < <(awk '$1 == "chain" { print $2, $3, $4 }' "$report")
 [ "$total" -eq "$scan_flops" ] || fail "$report chains $total flops, the netlist holds $scan_flops scan flops"
 
 # The cell library's edge-sensitive specify paths give one harmless "sorry" line each.
-if ! timeout 600 iverilog -g2012 -DFUNCTIONAL -s chain_tb -o "$out/chain_tb.vvp" tests/chain_tb.sv \
+if ! timeout 600 iverilog -g2012 -DFUNCTIONAL "${clock_defines[@]}" -s chain_tb -o "$out/chain_tb.vvp" tests/chain_tb.sv \
     "$out/netlist_delayed.v" "${models[@]}" > "$out/compile.log" 2>&1; then
   grep -v "ifnone with an edge-sensitive path" "$out/compile.log" | head -40
   fail "compile error, see $out/compile.log"

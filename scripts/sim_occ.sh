@@ -14,8 +14,16 @@ for replacement in "$@"; do
   rtl=${rtl//rtl\/$(basename "$replacement")/$replacement}
 done
 
+# clock periods and setup uncertainties from design.json and the SDC
+if ! figures=$(python3 scripts/clock_figures.py); then
+  echo "OCC FAIL: no clock figures"
+  exit 1
+fi
+read -ra clock_defines <<< "$figures"
+echo "clock figures: $figures"
+
 # The cell library's edge-sensitive specify paths give one harmless "sorry" line each.
-if ! iverilog -g2012 -DFUNCTIONAL -s occ_tb -o "$out/occ_tb.vvp" tests/occ_tb.sv $rtl \
+if ! iverilog -g2012 -DFUNCTIONAL "${clock_defines[@]}" -s occ_tb -o "$out/occ_tb.vvp" tests/occ_tb.sv $rtl \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
     "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \

@@ -18,12 +18,18 @@ fail() {
   exit 1
 }
 
-for file in "$netlist" tests/occ_netlist_tb.sv tests/occ_tb.sv scripts/occ_netlist_prep.py "${models[@]}"; do
+for file in "$netlist" tests/occ_netlist_tb.sv tests/occ_tb.sv scripts/occ_netlist_prep.py scripts/clock_figures.py "${models[@]}"; do
   [ -f "$file" ] || fail "no $file"
 done
+
+# clock periods and setup uncertainties from design.json and the SDC
+figures=$(python3 scripts/clock_figures.py) || fail "no clock figures"
+read -ra clock_defines <<< "$figures"
+
 rm -rf "$out"
 mkdir -p "$out"
 echo "netlist $netlist"
+echo "clock figures: $figures"
 
 # Zero delay, with 0.1 ns from clock to Q at every flop. Icarus 13 stops early in
 # the SDF that OpenSTA writes for this block (min::max triples, COND forms and
@@ -33,7 +39,7 @@ echo "delays: zero delay in every cell, 0.1 ns clock to Q, no SDF"
 python3 scripts/occ_netlist_prep.py "$netlist" "$out" || fail "no simulation netlist"
 
 # The cell library's edge-sensitive specify paths give one harmless "sorry" line each.
-if ! timeout 900 iverilog -g2012 -I "$out" -s occ_netlist_tb -o "$out/occ_netlist_tb.vvp" \
+if ! timeout 900 iverilog -g2012 "${clock_defines[@]}" -I "$out" -s occ_netlist_tb -o "$out/occ_netlist_tb.vvp" \
     tests/occ_netlist_tb.sv tests/occ_tb.sv "$out/netlist.v" "${models[@]}" > "$out/compile.log" 2>&1; then
   grep -v "ifnone with an edge-sensitive path" "$out/compile.log" | head -40
   fail "compile error, see $out/compile.log"

@@ -5,6 +5,7 @@
 #   DB_DIR with 6_final.odb and 6_final.v, SPEF_DIR sign-off's parasitics folder
 #   with one slow_*.spef and one fast_*.spef (build/signoff/parasitics)
 # OCC_TIMED_OUT, OCC_PHASES, OCC_TIMED_THREADS and OCC_TIMED_DEFINES (iverilog -D options) may be set.
+# The clock figures come from scripts/clock_figures.py; OCC_TIMED_DEFINES comes after them.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -29,7 +30,7 @@ fail() {
 }
 
 for file in "$db_dir/6_final.odb" "$db_dir/6_final.v" \
-    tests/occ_timed_tb.sv scripts/occ_sdf.py scripts/occ_sdf_write.tcl scripts/occ_netlist_prep.py \
+    tests/occ_timed_tb.sv scripts/occ_sdf.py scripts/occ_sdf_write.tcl scripts/occ_netlist_prep.py scripts/clock_figures.py \
     flow/stage.tcl constraints/pdaf_top.sdc "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "${macros[@]}"; do
   [ -f "$file" ] || fail "no $file"
 done
@@ -37,6 +38,10 @@ for tool in openroad iverilog vvp python3; do
   command -v "$tool" > /dev/null || fail "no $tool on PATH"
 done
 [ "$threads" -le 4 ] || fail "at most 4 threads"
+
+# clock periods and setup uncertainties from design.json and the SDC
+figures=$(python3 scripts/clock_figures.py) || fail "no clock figures"
+read -ra clock_defines <<< "$figures"
 
 # Sign-off names each SPEF after its corner's Liberty, slow_1p08V_125C.spef and the like.
 [ -d "$spef_dir" ] || fail "no parasitics folder $spef_dir"
@@ -52,6 +57,7 @@ mkdir -p "$out"
 db_dir=$(cd "$db_dir" && pwd)
 echo "database $db_dir/6_final.odb"
 echo "parasitics ${spefs[slow]} (slow), ${spefs[fast]} (fast), sign-off's extraction, not scaled"
+echo "clock figures: $figures"
 
 # probes and plain instance names, without the clock-to-Q delay that occ_sdf.py adds later
 mkdir -p "$out/prepared"
@@ -90,7 +96,7 @@ for corner in slow fast; do
   cp "$out/prepared/probes.svh" "$work/"
 
   # The kept edge-sensitive specify paths give one harmless "sorry" line each.
-  if ! timeout 900 iverilog -g2012 -gspecify ${OCC_TIMED_DEFINES:-} -I "$work" -s occ_timed_tb -o "$work/occ_timed_tb.vvp" \
+  if ! timeout 900 iverilog -g2012 -gspecify "${clock_defines[@]}" ${OCC_TIMED_DEFINES:-} -I "$work" -s occ_timed_tb -o "$work/occ_timed_tb.vvp" \
       tests/occ_timed_tb.sv "$work/netlist.v" "$work/cells_timed.v" "$work/cells_zero.v" "$cells/sg13g2_udp.v" \
       "${macros[@]/#*\//$work/}" > "$work/compile.log" 2>&1; then
     grep -v "ifnone with an edge-sensitive path\|Timing checks are not supported" "$work/compile.log" | head -40

@@ -1,4 +1,9 @@
 // Shift through every scan chain of the pdaf_top netlist
+//
+// The clock periods come from scripts/clock_figures.py as the defines
+// PDAF_CORE_PERIOD, PDAF_RD_PERIOD, PDAF_REG_PERIOD and PDAF_SCAN_PERIOD, taken
+// from design.json and checked against the SDC. The bench has no defaults for
+// them: it does not compile without them.
 `timescale 1ns/1ps
 
 module chain_tb;
@@ -7,10 +12,12 @@ module chain_tb;
   localparam int LEAST_CHECKED = 64;
   localparam int MOST_CYCLES = 4096;
   localparam int SETTLE_CYCLES = 8;
-  localparam real CORE_PERIOD = 8.474;  // the slower functional clock
-  localparam real RD_PERIOD = 8.333;
-  localparam real REG_PERIOD = 20.0;
-  localparam real SCAN_PERIOD = 40.0;
+  localparam real CORE_PERIOD = `PDAF_CORE_PERIOD;
+  localparam real RD_PERIOD = `PDAF_RD_PERIOD;
+  localparam real REG_PERIOD = `PDAF_REG_PERIOD;
+  localparam real SCAN_PERIOD = `PDAF_SCAN_PERIOD;
+  // the slower of the two functional clocks
+  localparam real SLOW_PERIOD = (CORE_PERIOD > RD_PERIOD) ? CORE_PERIOD : RD_PERIOD;
 
   logic       clk_core = 1'b0;
   logic       clk_rd = 1'b0;
@@ -148,7 +155,7 @@ module chain_tb;
     test_mode = 1'b1;
     wait_functional_cycles(4);
     test_se = 1'b1;
-    #(SETTLE_CYCLES * CORE_PERIOD);
+    #(SETTLE_CYCLES * SLOW_PERIOD);
 
     // shift: drive si, strobe so before the rising edge, then pulse scan_clk
     for (int cycle = 0; cycle < cycles; cycle++) begin

@@ -1,9 +1,14 @@
 // OCC pulse check of pdaf_occ alone and inside pdaf_top
+//
+// The clock periods come from scripts/clock_figures.py as the defines
+// PDAF_CORE_PERIOD, PDAF_RD_PERIOD, PDAF_REG_PERIOD and PDAF_SCAN_PERIOD, taken
+// from design.json and checked against the SDC. The bench has no defaults for
+// them: it does not compile without them.
 `timescale 1ns/1ps
 
 module occ_pulse_monitor #(
-  parameter real PERIOD = 8.474,
-  parameter real SCAN_HIGH = 20.0,
+  parameter real PERIOD = `PDAF_CORE_PERIOD,
+  parameter real SCAN_HIGH = `PDAF_SCAN_PERIOD / 2,
   parameter real TOLERANCE = 0.02
 ) (
   input logic clk
@@ -94,11 +99,12 @@ endmodule
 
 
 module occ_tb;
-  localparam real CORE_PERIOD = 8.474;
-  localparam real RD_PERIOD = 8.333;
-  localparam real REG_PERIOD = 20.0;
-  localparam real SCAN_PERIOD = 40.0;
-  localparam real SLOW_PERIOD = CORE_PERIOD;
+  localparam real CORE_PERIOD = `PDAF_CORE_PERIOD;
+  localparam real RD_PERIOD = `PDAF_RD_PERIOD;
+  localparam real REG_PERIOD = `PDAF_REG_PERIOD;
+  localparam real SCAN_PERIOD = `PDAF_SCAN_PERIOD;
+  // the slower of the two functional clocks, for waits that both domains must see
+  localparam real SLOW_PERIOD = (CORE_PERIOD > RD_PERIOD) ? CORE_PERIOD : RD_PERIOD;
   localparam real TOLERANCE = 0.02;
   localparam int MONITORS = 4;
   localparam int SHIFT_PULSES = 3;

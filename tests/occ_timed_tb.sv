@@ -2,24 +2,33 @@
 //
 // Criterion: every high phase and every low phase at a watched pin, from reset
 // release to the end of the run, must last at least half of the functional
-// period less its setup uncertainty, 4.1095 ns on clk_core ((8.474 - 0.255) / 2)
-// and 4.0415 ns on clk_rd ((8.333 - 0.25) / 2). A narrower phase at a mode change
-// counts as a glitch. A capture window must hold exactly two functional pulses,
-// one period apart, when the domain's test_occ is set and none otherwise, and no
-// scan pulse. The other windows keep the rules of the zero-delay bench.
+// period less its setup uncertainty: (period - setup uncertainty) / 2 of
+// clk_core and of clk_rd, as the SDC states them. The run prints each limit. A
+// narrower phase at a mode change counts as a glitch. A capture window must
+// hold exactly two functional pulses, one period apart, when the domain's
+// test_occ is set and none otherwise, and no scan pulse. The other windows keep
+// the rules of the zero-delay bench.
+//
+// The clock figures come from scripts/clock_figures.py as the defines
+// PDAF_CORE_PERIOD, PDAF_CORE_SETUP_UNCERTAINTY, PDAF_RD_PERIOD,
+// PDAF_RD_SETUP_UNCERTAINTY, PDAF_REG_PERIOD and PDAF_SCAN_PERIOD, periods from
+// design.json checked against the SDC and uncertainties from the SDC. The
+// bench has no defaults for them: it does not compile without them.
+// OCC_CORE_PERIOD and OCC_RD_PERIOD may drive a clock at another period than
+// the constrained one, against the same limits, to see the criterion fail.
 `timescale 1ns/1fs
 
 `ifndef OCC_CORE_PERIOD
-`define OCC_CORE_PERIOD 8.474
+`define OCC_CORE_PERIOD `PDAF_CORE_PERIOD
 `endif
 `ifndef OCC_RD_PERIOD
-`define OCC_RD_PERIOD 8.333
+`define OCC_RD_PERIOD `PDAF_RD_PERIOD
 `endif
 
 module occ_timed_monitor #(
-  parameter real PERIOD = 8.474,
-  parameter real LIMIT = 4.1095,
-  parameter real SCAN_HIGH = 20.0
+  parameter real PERIOD = `PDAF_CORE_PERIOD,
+  parameter real LIMIT = (`PDAF_CORE_PERIOD - `PDAF_CORE_SETUP_UNCERTAINTY) / 2,
+  parameter real SCAN_HIGH = `PDAF_SCAN_PERIOD / 2
 ) (
   input logic clk
 );
@@ -148,11 +157,17 @@ endmodule
 module occ_timed_tb;
   localparam real CORE_PERIOD = `OCC_CORE_PERIOD;
   localparam real RD_PERIOD = `OCC_RD_PERIOD;
-  localparam real REG_PERIOD = 20.0;
-  localparam real SCAN_PERIOD = 40.0;
-  localparam real SLOW_PERIOD = CORE_PERIOD;
-  localparam real CORE_LIMIT = (8.474 - 0.255) / 2;
-  localparam real RD_LIMIT = (8.333 - 0.25) / 2;
+  localparam real REG_PERIOD = `PDAF_REG_PERIOD;
+  localparam real SCAN_PERIOD = `PDAF_SCAN_PERIOD;
+  // the slower of the two functional clocks, for waits that both domains must see
+  localparam real SLOW_PERIOD = (CORE_PERIOD > RD_PERIOD) ? CORE_PERIOD : RD_PERIOD;
+  // the constrained periods and setup uncertainties, whatever the clocks run at
+  localparam real CORE_CONSTRAINED_PERIOD = `PDAF_CORE_PERIOD;
+  localparam real CORE_SETUP_UNCERTAINTY = `PDAF_CORE_SETUP_UNCERTAINTY;
+  localparam real RD_CONSTRAINED_PERIOD = `PDAF_RD_PERIOD;
+  localparam real RD_SETUP_UNCERTAINTY = `PDAF_RD_SETUP_UNCERTAINTY;
+  localparam real CORE_LIMIT = (CORE_CONSTRAINED_PERIOD - CORE_SETUP_UNCERTAINTY) / 2;
+  localparam real RD_LIMIT = (RD_CONSTRAINED_PERIOD - RD_SETUP_UNCERTAINTY) / 2;
   localparam real TOLERANCE = 0.02;
   localparam int SHIFT_PULSES = 3;
 

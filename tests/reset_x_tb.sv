@@ -1,10 +1,15 @@
 // Four-state reset check of the pdaf_top control outputs
+//
+// The clock periods come from scripts/clock_figures.py as the defines
+// PDAF_CORE_PERIOD, PDAF_RD_PERIOD and PDAF_REG_PERIOD, taken from design.json
+// and checked against the SDC. The bench has no defaults for them: it does not
+// compile without them.
 `timescale 1ns/1ps
 
 module reset_x_tb;
-  localparam real CORE_PERIOD = 8.474;
-  localparam real RD_PERIOD = 8.333;
-  localparam real REG_PERIOD = 20.0;
+  localparam real CORE_PERIOD = `PDAF_CORE_PERIOD;
+  localparam real RD_PERIOD = `PDAF_RD_PERIOD;
+  localparam real REG_PERIOD = `PDAF_REG_PERIOD;
   localparam real RESET_LENGTH = 320.0;
   localparam int CHECK_CYCLES = 20000;
 
