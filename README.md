@@ -75,35 +75,6 @@ It runs the reference model's self-test, the change stage's unit cases (`tests/t
 
 Of the metal-only change stage, only the unit cases run on main. They run `scripts/eco_wires.py` prune and splice and `scripts/eco_map.py` on small made-up inputs, good and bad. The comparison, the Tcl stages, the change's finish, views and own checks, `scripts/change_timing.sh` and the change's sign-off run only when a change is made, with `make eco CHANGE_PATCHES=... CHANGE_NAME=...` and `make change-signoff ... CHANGE_CONFIG=...`, whose configuration is written with the change (doc/specification.rst, Changes on the final database).
 
-## Make targets
-
-| target | does |
-|---|---|
-| `make bench` | the bench, coverage and mutants through `signoff` |
-| `make flow-place` | synthesis, floorplan, scan, power grid, placement and spares |
-| `make finish` | clock trees, shift-mode hold, global and detailed routing, the ECO on extracted parasitics in shift, capture and func, fill and GDS |
-| `make views` | the hand-off views of the final database into `build/flow/views` |
-| `make own-checks` | the project's own checks, also one by one: `occ-sim`, `occ-netlist-sim`, `occ-timed-sim`, `reset-sim`, `chain-sim`, `clock-report`, `reset-clear`, `flow-check-floorplan`, `flow-check-spares`, `views-check`, `port-slack`; the clock report, reset clear arcs and OCC timed simulation read sign-off's SPEF in `build/signoff/parasitics` |
-| `make signoff` | a clean build to GDS and views, then `signoff run` beside the own checks, and the checks that read sign-off's extraction after it; fails if any fails. `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
-| `make eco`, `make change-signoff` | a metal-only change on the final database, given by `CHANGE_PATCHES` and `CHANGE_NAME` |
-| `make flow-image IMAGE_STAGE=routed` | the picture of the final database into `build/flow/reports/routed.png` |
-| `scripts/power_breakdown.py`, `tests/activity/run.sh` | the power breakdown of a sign-off folder, and the RTL activity probe on the workload run |
-
-Stages write their databases under `build/`, which may be a link to a cache folder, and rerun only when the content of an input changes. The flow runs 4 threads up to detailed placement and 8 after, pinned, so a rebuild repeats.
-
-## Hand-off views
-
-`make views` writes these views from the final database and its extraction into `build/flow/views`. No view is committed.
-
-- `pdaf_top.gds` and the LEF abstract `pdaf_top.lef`
-- `pdaf_top.v`, the final netlist, and `pdaf_top_{slow,typ,fast}.spef`
-- `pdaf_top_{func,shift,capture}.sdc`, each self-contained, with clocks, case analysis, port budgets, crossings and every exception with its reason
-- `pdaf_top_{func,shift,capture}_{slow,typ,fast}.lib`, nine Liberty models, each written in an OpenROAD session of its own with one corner loaded
-- `pdaf_top_clocks.rpt`, insertion per domain in every mode at the slow and fast corners
-- `manifest.txt`, the database and commit that each view came from
-
-`make views-check` reads every model, the LEF and each SDC, and compares the models' port arcs with the block's own timing within 2%. doc/integration.rst says what each view leaves out.
-
 ## Tools
 
 The project needs the machine's installed tools: `signoff` (the sign-off command, version 1.6d), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Icarus Verilog 13, Verilator 5, KLayout and Python 3.11. The PDK is IHP SG13G2 in `$PDK_ROOT/ihp-sg13g2`, with the ORFS platform in `$FLOW_HOME/platforms/ihp-sg13g2`. The two SRAM macros that the ORFS platform lacks are read from the PDK's `libs.ref/sg13g2_sram` by path, and nothing of the PDK is copied into the repository.
