@@ -23,11 +23,21 @@ Release 2.0 stands at commit **0a2c3ae**, the first commit that holds its run of
 
 Two earlier record runs did not make the release. **signoff_rebuild_9** (commit d02716b, ``runs/signoff_rebuild_9.rst``) passed sign-off at 14.10 mW, and two own checks failed: the reset clear arcs (three accumulator bank enables cleared up to 1.242 ns after the next edge at the slow corner) and the spares' reach (one logic cell 258 um from its nearest group against 250 um). **signoff_rebuild_10** (commit ce6bbd2, with both fixes) stopped in the ECO's func session on a clock gate held dont_touch (RSZ-3006), which 2e59712 fixed (``runs/reset_clear_repair.rst``).
 
-Release 2.0 rebuilds at 0a2c3ae beside the present lock, whose limits and testbench are its own; ``signoff lock`` must end with ``LOCK PASS`` before the build starts. In a new folder beside the lock folder that ``signoff help`` names::
+Main builds release 3.0, and the present lock holds release 3.0's limits (clk_core at 8.0 ns), so release 2.0 rebuilds from its own commit beside a lock folder made from that commit's own locked files, as release 1.3 explains below::
 
-    git clone REPOSITORY pdaf && cd pdaf && git checkout 0a2c3ae
-    make signoff                    # with build/ empty
+    mkdir release_2_0 && cd release_2_0
+    git clone REPOSITORY pdaf_top && cd pdaf_top
+    git checkout 0a2c3ae
+    mkdir -p $LOCK/signoff $LOCK/tb
+    for f in signoff/pdaf_top.limits.toml tb/pdaf_tb.sv tb/pdaf_tb_pkg.sv; do
+      git show 0a2c3ae:$f > $LOCK/$f
+    done
+    signoff lock
+    make clean
+    make signoff
     signoff run signoff/pdaf_top.toml --release --out build/signoff-release
+
+``signoff lock`` must end with ``LOCK PASS`` before the build starts.
 
 Release 1.3
 -----------
