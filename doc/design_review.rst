@@ -413,3 +413,109 @@ The gating plan (:doc:`specification`, Clock gating, with the clocks, the OCC an
 Two faults of the gating RTL were found by the bench before the plan's review. A gate that replaced its bank's hold condition failed ``+test=test_mode``, because ``test_se`` opens every gate and the bench steps the RTL on scan pulses in shift. A gate closed during reset left ``BAND_ROWS`` at 0 instead of 8 in ``+test=registers``, because a simulator applies an asynchronous clear only on an edge. Both are fixed as the plan states.
 
 Mutants of the mutants check survive because of the new RTL, and doc/weaknesses.rst lists them: in the bench run a stuck-at-1 on the hold path of ``u_regs.gain_high[18]`` and ``close_band`` stuck at 1 as the load condition of ``u_accumulate.closed_end``, and in the run of record the same ``gain_high`` mutant, the test enable inverted at a gate's SCE (a gate held open changes power, not function) and ``u_correlate.left_bin`` never reset. Behind their gates those registers are clocked only in their gates' event cycles, so the mutated logic shows only in cycles the bench does not observe. The testbench is locked in this release, so a better test waits for it to be unlocked. The mutants check still passes (27 of 30 and 19 of 20 control in the run of record).
+
+Findings of the release 2.0 review
+----------------------------------
+
+Release 2.0 (commit 0a2c3ae, run of record signoff_rebuild_11) was reviewed before release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The README had grown to 13 kB, with the make targets and the views list in it.
+     - minor
+     - The README keeps the design, one picture, the targets table, the open items one line each, the test command and the tools. The make targets and the views went to doc/build.rst.
+     - README.md, doc/build.rst
+   * - V2
+     - ``crv_ready`` into the stream's FIFO and word registers was named as release 2.0's worst path, with about 3 ns of logic behind it.
+     - risk
+     - Measured on release 2.0's routed block at 8.0 ns it has +0.267 ns (9 cell arcs), and the failing classes are the multiplier select and the reset clear. The stream keeps its design, in which ``crv_ready`` only selects between next states computed from flops.
+     - runs/speed_grade_paths.rst; sign-off's ``slack`` and ``make port-slack`` in the run of record
+   * - V3
+     - Mutants survive because of the gating RTL (``gain_high[18]``, the SCE inversion at ``u_gate_curve``, ``left_bin`` never reset) and mutant 109 at ``u_req_sync``.
+     - known
+     - Listed in doc/weaknesses.rst. The testbench stays locked in release 3.0, so their better tests wait for it.
+     - sign-off's ``mutants`` in the run of record
+
+Findings of the 125 MHz plan's review
+-------------------------------------
+
+The plan for the 125 MHz grade was reviewed before any change, and each finding is in the plan (:doc:`specification`, Core grade of 125 MHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - At 135 MHz the SRAM reads can't close: 6.885 ns of derated clock-to-output, 0.333 ns of scan-flop setup and 0.222 ns of uncertainty make 7.440 ns against 7.407 ns with no wire, and the accumulator has no idle cycle for a two-cycle read.
+     - serious
+     - The grade is 125 MHz, with the read registers at the pins. An early macro clock within the skew limit was allowed, and the first measurement showed it is not needed (reads at +0.232 ns and more).
+     - runs/speed_grade_paths.rst; sign-off's ``slack`` in the run of record
+   * - S2
+     - An added stage in the row path always costs a row cycle: ``row_cycles`` restarts for every row, so 1,029 + 2 stages = 1,031 fails the bench and the goal.
+     - serious
+     - No stage is added. Every macro enable is computed a cycle early and registered, so each access keeps its cycle.
+     - bench ``+test=workload`` (``bench_row_cycles``) in the run of record; the macro pin traces of ``scripts/macro_trace_compare.sh``
+   * - S3
+     - The reset clear arcs fail at the faster period, unseen by sign-off: +0.440 ns at ``u_acc_l_a`` A_REN at 8.474 ns is about -0.02 ns at 8.0 ns (measured -0.019 ns).
+     - serious
+     - Every macro enable comes from a flop that the reset clears, with nothing between it and the pin, and each reset net gets a designed buffer tree.
+     - ``make reset-clear`` on release 2.0's block (runs/speed_grade_paths.rst) and on sign-off's extraction in the run of record
+
+Findings of the 125 MHz change's review
+---------------------------------------
+
+The specification's section Core grade of 125 MHz was then given with the requirements and the plan to a reviewer who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - An enable flop loaded from next-state values takes a synchronised level's next value from the synchroniser's first stage. If that stage resolves late, the gain write's flop misses the edge while the acknowledge, which reads the second stage, rises, so a write is acknowledged and never made.
+     - serious
+     - The next-state expansion stops at synchroniser outputs. The gain write, which reads the synchronised request and enable, is made from its flops in the cycle after the decision, and the acknowledge rises with the write. A row start in the decision cycle or the next holds the write back.
+     - bench ``+test=gains`` and ``+test=resets_registers`` (a reset in each half cycle of a gain write, the table then checked whole)
+   * - C2
+     - A ``rst_reg_n`` during a pending gain write would clear the index and word under a write that the core has already enabled, writing zeros into word 0.
+     - serious
+     - Already so in release 2.0: the word and index held for the core have no reset (``u_regs.u_gate_word``), so a pending write completes with its own index and word. The specification now says so.
+     - bench ``+test=resets_registers``
+   * - C3
+     - If the curve memory's enable flops needed the next fetch decision, ``crv_ready`` would reach them through the FIFO occupancy, on a path from a port with +0.267 ns.
+     - question
+     - The stream's read request is a flop whose next state reads the credit count, a flop, and not ``crv_ready``, so the enable flops are loaded from flops alone.
+     - sign-off's ``slack`` and ``make port-slack`` in the run of record
+   * - C4
+     - The plan's figure for the accumulator read (+0.410 ns at 8.474 ns) and the measured +0.321 ns at 8.0 ns disagree by 0.37 ns.
+     - question
+     - The plan's figure was an estimate. The measured path on sign-off's extraction, with the 5% derate on the macro arc, is in runs/speed_grade_paths.rst, and the run of record gives the class again.
+     - ``make timing-classes`` in the run of record
+   * - C5
+     - The trace comparison would differ from the first row request if the two RTLs ran at different periods, it can't see C1 to C3, and the exclusion of A_WEN and A_REN is no longer built into the wrapper.
+     - check
+     - Both RTLs run at the same periods and seed, the gain write's one-cycle move is the only difference allowed, and an assertion on every single-port macro fails if A_WEN and A_REN are ever high together.
+     - ``scripts/macro_trace_compare.sh``
+   * - C6
+     - Text that no longer held at 8.0 ns: the 118 MHz of the opening, the readout's lead over the compensator, the spacing of PD rows in core cycles (2,133, not about 2,000), the read budget, and where a reset tree's buffers are legalised.
+     - minor
+     - Corrected in the specification.
+     - :doc:`specification`
+

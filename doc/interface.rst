@@ -26,7 +26,7 @@ reg_addr            in    10     clk_reg    word address, held with reg_req
 reg_wdata           in    32     clk_reg    write data, held with reg_req
 reg_ack             out   1      clk_reg    one-cycle acknowledge
 reg_rdata           out   32     clk_reg    read data, valid with reg_ack
-clk_core            in    1                 core clock, 118 MHz
+clk_core            in    1                 core clock, 125 MHz
 rst_core_n          in    1      async      clk_core domain reset, active low
 scan_clk            in    1                 scan clock, 25 MHz
 test_mode           in    1      static     test mode

@@ -3,7 +3,7 @@ Aisne-PDAF specification
 
 Aisne-PDAF reduces the phase-detect (PD) rows of a stacked image sensor to per-window disparity curves. The column readout delivers four 12-bit samples per cycle on clk_rd. The block drops image rows, subtract the black level, bin sample pairs and keep one row of bins per phase in a two-port row buffer. On clk_core each bin is scaled by its gain, summed over the PD rows of a band, and the band's left bins are correlated against its right bins over 32 shifts in eight windows of 128 bins. The curves and their minima leave on a valid/ready stream to the embedded-data packer. Registers on clk_reg configure the engine and hold the gain table's write path and status counters.
 
-The block is one flat level, ``pdaf_top``, in IHP SG13G2 at 118 MHz, with about 31,000 cells and eight SRAM macros. Ports and registers are specified in :doc:`interface`. The Python reference model in ``model/pdaf_model.py`` computes everything on this page that has a number in it.
+The block is one flat level, ``pdaf_top``, in IHP SG13G2 with clk_core at 125 MHz, with about 31,000 cells and eight SRAM macros. Ports and registers are specified in :doc:`interface`. The Python reference model in ``model/pdaf_model.py`` computes everything on this page that has a number in it.
 
 Data formats
 ------------
@@ -55,7 +55,7 @@ pix_tag  row
 
 Only a PD row with exactly 1,024 beats is used. A shorter or longer one is discarded and counted in ``ROWS_DISCARDED``. From release 1.2 on, ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` stop at 65,535 rather than wrap. A PD row comes at most once in two readout rows of 1,024 beats at 120 MHz, so about 58,600 PD rows a second can reach the input, and 1.1 s of sustained backpressure would take a wrapping ``ROWS_DROPPED`` past 65,535 to a count that reads as a few drops. Releases 1.0 and 1.1 wrap. The input stops writing the row buffer after the 1,024th beat, so a long row never wraps.
 
-The row buffer holds one row. After a row ends with 1,024 beats the input raises a row request to clk_core. The core takes it, reads the row at one word every two cycles and releases the row buffer once it has read the first 16 words. From then on reading stays ahead of writing, because both run at two cycles per word and clk_rd is only 1.7% faster than clk_core, which is 17 clk_rd cycles over a row against a lead of 32. A PD row whose first beat arrives while the previous request has not completed is dropped whole and counted in ``ROWS_DROPPED``, so a row that waits for the core is never overwritten.
+The row buffer holds one row. After a row ends with 1,024 beats the input raises a row request to clk_core. The core takes it, reads the row at one word every two cycles and releases the row buffer once it has read the first 16 words. From then on reading stays ahead of writing, because both run at two cycles per word and clk_core, at 8.0 ns, is faster than clk_rd, so the lead of 32 clk_rd cycles only grows over a row. A PD row whose first beat arrives while the previous request has not completed is dropped whole and counted in ``ROWS_DROPPED``, so a row that waits for the core is never overwritten.
 
 Frames
 ~~~~~~
@@ -142,7 +142,7 @@ band_latency_cycles     2,800        the last beat of a band's last row at the p
 
 All three are counted in clk_core cycles. A row takes 1,024 cycles at two cycles a word plus the pipeline fill. A band takes 31 cycles of delay-line fill, 1,024 cycles of bins and a 34-cycle drain, about 1,090. The latency adds the row request's crossing (about 5 cycles), the last row (about 1,030), the band (about 1,090) and 273 stream transfers, about 2,400 cycles. The row and band cycle counts of the last row and band are readable in ``ROW_CYCLES`` and ``BAND_CYCLES``.
 
-At the densest PD spacing (one PD row in every two readout rows) a PD row arrives every 2,048 clk_rd cycles or more, which is about 2,000 clk_core cycles. With ``BAND_ROWS`` at 1 a band must then be correlated and streamed within that time, and 1,090 plus 273 cycles is. With 16 lanes each window runs twice, a band then takes about 2,210 cycles, and ``BAND_ROWS`` must be at least 2. The design keeps 32 lanes.
+At the densest PD spacing (one PD row in every two readout rows) a PD row arrives every 2,048 clk_rd cycles or more, which is about 2,133 clk_core cycles. With ``BAND_ROWS`` at 1 a band must then be correlated and streamed within that time, and 1,090 plus 273 cycles is. With 16 lanes each window runs twice, a band then takes about 2,210 cycles, and ``BAND_ROWS`` must be at least 2. The design keeps 32 lanes.
 
 Clocks, modes and resets
 ------------------------
@@ -181,7 +181,7 @@ A reset of one domain alone does this:
 
 - ``rst_rd_n``: the row being written is lost. The input waits for the handshake to be free, sends a close request so that the core closes its open band, and then waits for a frame-start row. Its counters clear.
 - ``rst_core_n``: the open band, the band being correlated and the band being streamed are lost, and the stream ends after the transfer in progress (``crv_valid`` falls). A row request that is pending when the reset ends is taken as a new one, and the core waits for a request with the frame-start flag. A pending gain write is performed after the reset, and a pending status read returns the snapshot taken before it, because the snapshot registers have no functional reset. The gain table keeps its contents.
-- ``rst_reg_n``: all registers return to their reset values, which clears the enable. The other domains see the enable fall and behave as after a write of 0 (finish the row in flight, stop taking rows). A register access that was pending is not acknowledged.
+- ``rst_reg_n``: all registers return to their reset values, which clears the enable. The other domains see the enable fall and behave as after a write of 0 (finish the row in flight, stop taking rows). A register access that was pending is not acknowledged. The gain index and word held for the core have no reset, so a gain write that the core has already taken completes with its own index and word.
 
 No port accepts a transfer while the logic behind it is in reset. Because the assertion passes the synchroniser, this holds from the third rising edge of the domain's clock after its reset port falls: ``reg_ack`` then stays low, ``crv_valid`` stays low, and pixel rows are ignored.
 
@@ -239,7 +239,7 @@ Memories
 
 Every macro sits behind a wrapper (``pdaf_sram_2p_512x32``, ``pdaf_sram_1p_512x64``, ``pdaf_sram_1p_512x32``) that ties the BIST inputs inactive, the bit masks to ones, and A_DLY and B_DLY high. Memory test is not part of this block.
 
-The macros' clock-to-output is 6.3 to 6.9 ns at the slow corner (6.56 to 6.86 ns for the two-port macro), or up to 7.24 ns with the 5% derate, which leaves 0.2 to 0.5 ns of the 8.0 ns period once the uncertainty and a scan flop's setup of about 0.33 ns are taken off. Read data is therefore registered at the macro pins with no logic in front of the register. The accumulator's read-add-write is fixed at two cycles per word: each macro of the accumulating bank repeats read, read, write, write over two words, and the registered read data passes through the adder and write mux to the macro input in the next cycle. The row buffers and the gain table are read once every two cycles.
+The macros' clock-to-output is 6.3 to 6.9 ns at the slow corner (6.56 to 6.86 ns for the two-port macro), or up to 7.24 ns with the 5% derate, which leaves 0.19 to 0.82 ns of the 8.0 ns period (0.23 to 0.54 ns for the two-port macro) once the uncertainty and a scan flop's setup of about 0.33 ns are taken off. Read data is therefore registered at the macro pins with no logic in front of the register. The accumulator's read-add-write is fixed at two cycles per word: each macro of the accumulating bank repeats read, read, write, write over two words, and the registered read data passes through the adder and write mux to the macro input in the next cycle. The row buffers and the gain table are read once every two cycles.
 
 Size
 ----
@@ -384,9 +384,9 @@ Macro enables
 
 Every enable pin of every macro (A_MEN, A_WEN and A_REN, and B_MEN and B_REN of the row buffers) is driven by a flop that the domain's reset clears, with nothing but wire and buffers between the flop's output and the pin. The single-port wrappers take separate ``men``, ``wen`` and ``ren`` inputs instead of ``cs`` and ``we``, so the gates that used to form A_WEN and A_REN are gone. A cleared enable then reaches its pin one clear arc and one net after the reset, instead of through the controller's logic (about 4 ns at ``u_acc_l_a`` A_REN in release 2.0).
 
-Each enable flop is loaded with the value that the enable's logic would have in the next cycle, computed from the next-state values of the registers that it reads. Every macro therefore sees exactly the same access in exactly the same cycle as before, and the read data returns when it did. For example, the accumulator's even read ``read_even`` is ``comp_valid & ~comp_index[0]``, so its flop is loaded with the compensator's ``read_pipe[3]`` (the next ``comp_valid``) and the next ``comp_index[0]``, and the compensator's row-buffer read ``read_now`` is loaded from the accumulator's next ``row_start``. The addresses and write data stay combinational, since the clear can't start an access once the enables are low.
+Each enable flop is loaded with the value that the enable's logic would have in the next cycle, computed from the next-state values of the registers that it reads. The expansion stops at a synchroniser's output, because its next value is the first stage's, which may resolve late. The gain-table write, which reads the synchronised gain request and enable, is therefore made from its flops in the cycle after the decision, one cycle later than in release 2.0, and ``gain_ack`` rises with the write. A row start in the decision cycle or the next holds the write back. Every other access therefore comes in exactly the same cycle as before, and the read data returns when it did. For example, the accumulator's even read ``read_even`` is ``comp_valid & ~comp_index[0]``, so its flop is loaded with the compensator's ``read_pipe[3]`` (the next ``comp_valid``) and the next ``comp_index[0]``, and the compensator's row-buffer read ``read_now`` is loaded from the accumulator's next ``row_start``. The addresses and write data stay combinational. The addresses are still timed through the clear arcs (Resets), and the write data matters only while a write enable is high.
 
-The check is that the macro pins carry the same values in every cycle: the testbench's tests run on release 2.0's RTL and on this one with every macro input pin traced at each clock edge, and the traces must be identical.
+The check is that the macro pins carry the same values in every cycle: the testbench's tests run on release 2.0's RTL and on this one at the same periods and seed, with every macro input pin traced at each clock edge, and the traces must be identical apart from the gain write's one-cycle move. On each single-port macro A_WEN and A_REN must never be high together, since the wrapper no longer forms them from one select.
 
 Multiplier select
 ~~~~~~~~~~~~~~~~~
