@@ -42,7 +42,8 @@ global_place_inputs = $(FLOW_BUILD)/4_pdn.odb $(FLOW_SESSION) \
 spares_inputs = $(FLOW_BUILD)/5_global_place.odb $(FLOW_SESSION) \
   $(FLOW_DIR)/settings/spares.tcl $(FLOW_DIR)/spare_regions.tcl $(FLOW_DIR)/spares.tcl
 resize_inputs = $(FLOW_BUILD)/5_1_spares.odb $(FLOW_SESSION) \
-  $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/resize.tcl
+  $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/settings/reset_tree.tcl \
+  $(FLOW_DIR)/reset_tree.tcl $(FLOW_DIR)/resize.tcl
 detail_place_inputs = $(FLOW_BUILD)/6_resize.odb $(FLOW_SESSION) \
   $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/detail_place.tcl
 

@@ -23,6 +23,11 @@ foreach {port value} $held {
 buffer_ports -inputs -outputs -buffer_cell $repair_buffer_cell
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
+
+# The trees are edited in the database, out of the estimator's sight, so the
+# parasitics are estimated again before the repair.
+source $::env(FLOW_DIR)/reset_tree.tcl
+estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
   -max_utilization $repair_max_utilisation
 
