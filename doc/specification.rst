@@ -396,7 +396,9 @@ The compensator's four multipliers take left or right bins and gains through a s
 Reset trees
 ~~~~~~~~~~~
 
-Each domain's reset reaches its flops through the synchroniser and the test bypass mux, and from the mux output the flow builds a buffer tree after global placement (``flow/reset_tree.tcl``). The sinks (every RESET_B pin of the domain) are split by recursive bisection of their positions, alternating the longer side, into leaf clusters of at most 24 pins, each driven by a ``sg13g2_buf_4`` at its centre. Leaf buffers are then joined eight at a time by ``sg13g2_buf_8`` at their centre, and so on up to one root buffer beside the mux. The tree's nets stay out of the placement stage's buffering, so the resizer does not replace the tree with a chain of ``sg13g2_buf_1``, but later stages may resize its buffers and repair its slew. In release 2.0 the repair built that chain, and the clear reached ``u_accumulate.band_bank`` 2.3 ns after the mux at the slow corner.
+Each domain's reset reaches its flops through the synchroniser and the test bypass mux, and the resize stage builds a buffer tree from the mux output (``flow/reset_tree.tcl``, settings in ``flow/settings/reset_tree.tcl``). The reset net is found as the output, among the synchroniser's flops and the cells they drive, that reaches the most RESET_B pins. The buffers that timing-driven global placement put on that net are removed, and every pin they drove becomes a sink. The sinks are split by recursive bisection of their positions across the longer side into leaf clusters of at most 8 pins, each driven by a ``sg13g2_buf_4`` at its centre. The leaf buffers are joined eight at a time by ``sg13g2_buf_8`` at their centre, and so on up to one ``sg13g2_buf_16`` beside the mux. Each buffer goes to the nearest site of a row segment, so none lands on a macro, and detailed placement legalises it. Eight is the library's default fanout limit. A larger leaf is rebuilt by every later ``repair_design`` as a chain of ``sg13g2_buf_1``, so the script stops if a tree net exceeds its limit. The tree needs no dont_touch, and later stages may resize its buffers and repair its slew.
+
+On the first 8.0 ns placement clk_core's tree has 1, 2, 10, 78 and 621 buffers over 4,967 sinks, and the clear reaches the RESET_B pins at most 2.1 ns after the mux at the slow corner (placement parasitics), against 3.2 ns through the placement's chains of ``sg13g2_buf_1``. clk_rd's tree has three levels over 239 sinks and clk_reg's three over 175. In release 2.0 the clear reached ``u_accumulate.band_bank`` 2.3 ns after the mux on sign-off's extraction.
 
 Paths left as they are
 ~~~~~~~~~~~~~~~~~~~~~~
