@@ -2,7 +2,8 @@
 // side, keep the open band in one bank and hand closed bands to the correlator
 // in turn. Each compensated word pair is added into the accumulating bank by
 // read, read, write, write, while the correlator reads the other bank through
-// the same macro pins.
+// the same macro pins. Each bank enable comes from a flop that we load with the
+// enable's value for the next cycle, from the next state of what it reads.
 module pdaf_accumulate (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,34 +18,43 @@ module pdaf_accumulate (
   input  logic        row_req_last,
   output logic        row_ack,
   output logic        row_start,
+  output logic        row_start_next,
   input  logic        row_release,
   input  logic        comp_valid,
+  input  logic        comp_valid_next,
   input  logic [8:0]  comp_index,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [8:0]  comp_index_next,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] comp_left,
   input  logic [31:0] comp_right,
-  output logic        acc_l_a_cs,
-  output logic        acc_l_a_we,
+  (* keep *) output logic acc_l_a_men,
+  (* keep *) output logic acc_l_a_wen,
+  (* keep *) output logic acc_l_a_ren,
   output logic [8:0]  acc_l_a_addr,
   output logic [63:0] acc_l_a_wdata,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] acc_l_a_rdata,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic        acc_l_b_cs,
-  output logic        acc_l_b_we,
+  (* keep *) output logic acc_l_b_men,
+  (* keep *) output logic acc_l_b_wen,
+  (* keep *) output logic acc_l_b_ren,
   output logic [8:0]  acc_l_b_addr,
   output logic [63:0] acc_l_b_wdata,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] acc_l_b_rdata,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic        acc_r_a_cs,
-  output logic        acc_r_a_we,
+  (* keep *) output logic acc_r_a_men,
+  (* keep *) output logic acc_r_a_wen,
+  (* keep *) output logic acc_r_a_ren,
   output logic [8:0]  acc_r_a_addr,
   output logic [63:0] acc_r_a_wdata,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] acc_r_a_rdata,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic        acc_r_b_cs,
-  output logic        acc_r_b_we,
+  (* keep *) output logic acc_r_b_men,
+  (* keep *) output logic acc_r_b_wen,
+  (* keep *) output logic acc_r_b_ren,
   output logic [8:0]  acc_r_b_addr,
   output logic [63:0] acc_r_b_wdata,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -57,8 +67,9 @@ module pdaf_accumulate (
   output logic [7:0]  band_frame,
   output logic        band_frame_end,
   input  logic        band_taken,
+  input  logic        band_taken_next,
   input  logic        band_free,
-  input  logic        corr_rd_en,
+  input  logic        corr_rd_en_next,
   input  logic [8:0]  corr_rd_addr_l,
   input  logic [8:0]  corr_rd_addr_r,
   output logic [63:0] corr_rd_data_l,
@@ -109,7 +120,6 @@ module pdaf_accumulate (
   logic        present;
   logic        corr_busy;
   logic        corr_bank;
-  logic        corr_bank_now;
   logic        free_tail;
   logic        band_clock;
   logic        rows_clock;
@@ -140,9 +150,6 @@ module pdaf_accumulate (
   logic        read_odd;
   logic        write_even;
   logic        write_odd;
-  logic        pattern_read;
-  logic        pattern_write;
-  logic        pattern_cs;
   logic [8:0]  pattern_addr;
   logic [8:0]  held_index;
   logic [31:0] held_left;
@@ -157,8 +164,27 @@ module pdaf_accumulate (
   logic [47:0] sum_r;
   logic        select_a;
   logic        select_b;
-  logic        corr_a;
-  logic        corr_b;
+
+  // bank controls in the next cycle
+  logic        row_active_next;
+  logic        acc_bank_next;
+  logic        add_a_next;
+  logic        add_b_next;
+  logic        band_bank_next;
+  logic        corr_bank_next;
+  logic        corr_read_bank_next;
+  logic        read_even_next;
+  logic        pattern_read_next;
+  logic        pattern_write_next;
+  logic        pattern_cs_next;
+  logic        select_a_next;
+  logic        select_b_next;
+  logic        corr_a_next;
+  logic        corr_b_next;
+  logic        bank_a_cs_next;
+  logic        bank_a_we_next;
+  logic        bank_b_cs_next;
+  logic        bank_b_we_next;
 
   // enable and configuration copy
   pdaf_sync u_enable_sync (
@@ -246,6 +272,7 @@ module pdaf_accumulate (
   assign target_free = ~(band_ready & (band_bank == target_bank)) & ~(corr_busy & (corr_bank == target_bank));
   assign execute = cur_valid & ~row_active & (~cur_data | ~new_band | target_free);
   assign start = execute & cur_data;
+  assign row_start_next = start;
 
   // closing rules
   assign row_done = write_odd & (held_index == 9'd511);
@@ -402,8 +429,6 @@ module pdaf_accumulate (
   end
 
   // bank held by the correlator
-  assign corr_bank_now = band_taken ? band_bank : corr_bank;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       corr_busy <= 1'b0;
@@ -612,36 +637,76 @@ module pdaf_accumulate (
   assign sum_r = {base_r[47:24] + {8'd0, held_right[31:16]}, base_r[23:0] + {8'd0, held_right[15:0]}};
 
   // pattern pins
-  assign pattern_read = (read_even | read_odd) & (add_a | add_b);
-  assign pattern_write = write_even | write_odd;
-  assign pattern_cs = pattern_read | pattern_write;
   assign pattern_addr = read_even ? comp_index : {held_index[8:1], held_index[0] | read_odd};
 
   // bank pins
   assign select_a = row_active & ~acc_bank;
   assign select_b = row_active & acc_bank;
-  assign corr_a = corr_rd_en & ~corr_bank_now;
-  assign corr_b = corr_rd_en & corr_bank_now;
 
-  assign acc_l_a_cs = select_a ? pattern_cs : corr_a;
-  assign acc_l_a_we = select_a & pattern_write;
   assign acc_l_a_addr = select_a ? pattern_addr : corr_rd_addr_l;
   assign acc_l_a_wdata = {16'd0, sum_l};
-
-  assign acc_r_a_cs = select_a ? pattern_cs : corr_a;
-  assign acc_r_a_we = select_a & pattern_write;
   assign acc_r_a_addr = select_a ? pattern_addr : corr_rd_addr_r;
   assign acc_r_a_wdata = {16'd0, sum_r};
-
-  assign acc_l_b_cs = select_b ? pattern_cs : corr_b;
-  assign acc_l_b_we = select_b & pattern_write;
   assign acc_l_b_addr = select_b ? pattern_addr : corr_rd_addr_l;
   assign acc_l_b_wdata = {16'd0, sum_l};
-
-  assign acc_r_b_cs = select_b ? pattern_cs : corr_b;
-  assign acc_r_b_we = select_b & pattern_write;
   assign acc_r_b_addr = select_b ? pattern_addr : corr_rd_addr_r;
   assign acc_r_b_wdata = {16'd0, sum_r};
+
+  // next state of the registers behind the bank enables
+  assign row_active_next = start | (row_active & ~row_done);
+  assign acc_bank_next = acc_bank ^ close_band;
+  assign add_a_next = start ? ~new_band & ~acc_bank : add_a;
+  assign add_b_next = start ? ~new_band & acc_bank : add_b;
+  assign band_bank_next = present ? ~acc_bank : band_bank;
+  assign corr_bank_next = band_taken ? band_bank : corr_bank;
+  assign corr_read_bank_next = band_taken_next ? band_bank_next : corr_bank_next;
+  assign read_even_next = comp_valid_next & ~comp_index_next[0];
+
+  // bank pins in the next cycle
+  assign pattern_read_next = (read_even_next | read_even) & (add_a_next | add_b_next);
+  assign pattern_write_next = read_odd | write_even;
+  assign pattern_cs_next = pattern_read_next | pattern_write_next;
+  assign select_a_next = row_active_next & ~acc_bank_next;
+  assign select_b_next = row_active_next & acc_bank_next;
+  assign corr_a_next = corr_rd_en_next & ~corr_read_bank_next;
+  assign corr_b_next = corr_rd_en_next & corr_read_bank_next;
+
+  assign bank_a_cs_next = select_a_next ? pattern_cs_next : corr_a_next;
+  assign bank_a_we_next = select_a_next & pattern_write_next;
+  assign bank_b_cs_next = select_b_next ? pattern_cs_next : corr_b_next;
+  assign bank_b_we_next = select_b_next & pattern_write_next;
+
+  // Bank enable flops, one set at each macro. The strips lie 1,100 um apart,
+  // so the left and right copies are kept apart too.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_l_a_men <= 1'b0;
+      acc_l_a_wen <= 1'b0;
+      acc_l_a_ren <= 1'b0;
+      acc_r_a_men <= 1'b0;
+      acc_r_a_wen <= 1'b0;
+      acc_r_a_ren <= 1'b0;
+      acc_l_b_men <= 1'b0;
+      acc_l_b_wen <= 1'b0;
+      acc_l_b_ren <= 1'b0;
+      acc_r_b_men <= 1'b0;
+      acc_r_b_wen <= 1'b0;
+      acc_r_b_ren <= 1'b0;
+    end else begin
+      acc_l_a_men <= bank_a_cs_next;
+      acc_l_a_wen <= bank_a_we_next;
+      acc_l_a_ren <= bank_a_cs_next & ~bank_a_we_next;
+      acc_r_a_men <= bank_a_cs_next;
+      acc_r_a_wen <= bank_a_we_next;
+      acc_r_a_ren <= bank_a_cs_next & ~bank_a_we_next;
+      acc_l_b_men <= bank_b_cs_next;
+      acc_l_b_wen <= bank_b_we_next;
+      acc_l_b_ren <= bank_b_cs_next & ~bank_b_we_next;
+      acc_r_b_men <= bank_b_cs_next;
+      acc_r_b_wen <= bank_b_we_next;
+      acc_r_b_ren <= bank_b_cs_next & ~bank_b_we_next;
+    end
+  end
 
   // correlator read data
   assign corr_rd_data_l = {16'd0, corr_bank ? rdata_l_b : rdata_l_a};

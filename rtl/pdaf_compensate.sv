@@ -2,12 +2,15 @@
 // its gain word every two cycles, and two multipliers scale the left bins in
 // the first cycle of each word and the right bins in the second. The gain
 // table is written only while the core is disabled and no row is being read.
+// Every macro enable comes straight from a flop, which is loaded with the
+// enable's value for the next cycle.
 module pdaf_compensate (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_se,
   input  logic        core_enable,
   input  logic        row_start,
+  input  logic        row_start_next,
   output logic        row_release,
   output logic        rb_rd_en,
   output logic [8:0]  rb_rd_addr,
@@ -15,8 +18,8 @@ module pdaf_compensate (
   input  logic [31:0] rb_rd_data_l,
   input  logic [31:0] rb_rd_data_r,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic        gt_cs,
-  output logic        gt_we,
+  output logic        gt_men,
+  output logic        gt_wen,
   output logic [8:0]  gt_addr,
   output logic [63:0] gt_wdata,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -27,15 +30,19 @@ module pdaf_compensate (
   input  logic [47:0] gain_word,
   output logic        gain_ack,
   output logic        comp_valid,
+  output logic        comp_valid_next,
   output logic [8:0]  comp_index,
+  output logic [8:0]  comp_index_next,
   output logic [31:0] comp_left,
   output logic [31:0] comp_right
 );
 
   // read sequence
   logic        reading;
+  logic        reading_next;
   logic        read_gap;
   logic        read_now;
+  logic        read_now_next;
   logic [8:0]  read_addr;
   logic [3:0]  read_pipe;
 
@@ -66,8 +73,11 @@ module pdaf_compensate (
 
   // word k is read in the cycle of row_start plus 2k
   assign read_now = row_start | (reading & ~read_gap);
-  assign rb_rd_en = read_now;
   assign rb_rd_addr = read_addr;
+
+  // next cycle's read, with read_gap taken from read_now
+  assign reading_next = row_start | (reading & ~(read_now & (read_addr == 9'd511)));
+  assign read_now_next = row_start_next | (reading_next & ~read_now);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,6 +105,16 @@ module pdaf_compensate (
     end
   end
 
+  // Row-buffer reads. The same flop drives the gain table's read enable, since
+  // gain_write never meets a read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_rd_en <= 1'b0;
+    end else begin
+      rb_rd_en <= read_now_next;
+    end
+  end
+
   // gain-table write between rows
   pdaf_sync u_gain_sync (
     .clk   (clk),
@@ -103,23 +123,35 @@ module pdaf_compensate (
     .q     (gain_req_sync)
   );
 
-  assign gain_write = gain_req_sync & ~gain_ack & ~core_enable & ~row_start & ~reading;
+  // The write reaches the macro a cycle after gain_write, because its enable
+  // flops can't read the synchroniser's first stage. A row that starts in the
+  // gain_write cycle holds it back, and gain_ack waits for the write, so a reset
+  // in between leaves the request pending.
+  assign gain_write = gain_req_sync & ~gain_ack & ~gt_wen & ~core_enable & ~row_start_next & ~row_start & ~reading;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_ack <= 1'b0;
-    end else if (gain_write) begin
+    end else if (gt_wen) begin
       gain_ack <= 1'b1;
     end else if (!gain_req_sync) begin
       gain_ack <= 1'b0;
     end
   end
 
-  // Index and word come straight from the register flops, which hold them
-  // while gain_req is high.
-  assign gt_cs = read_now | gain_write;
-  assign gt_we = gain_write;
-  assign gt_addr = gain_write ? gain_index : read_addr;
+  // Gain-table pins. Index and word come straight from the register flops,
+  // which hold them while gain_req is high.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gt_men <= 1'b0;
+      gt_wen <= 1'b0;
+    end else begin
+      gt_men <= read_now_next | gain_write;
+      gt_wen <= gain_write;
+    end
+  end
+
+  assign gt_addr = gt_wen ? gain_index : read_addr;
   assign gt_wdata = {16'd0, gain_word};
 
   // Pipeline clocks. The row buffers and the gain table are stacked along the
@@ -180,8 +212,17 @@ module pdaf_compensate (
     end
   end
 
-  // partial products, left then right
-  assign right_phase = read_pipe[2];
+  // Partial products, left then right. right_phase copies read_pipe[2] on the
+  // product registers' gated branch, which arrives about 0.24 ns before the free
+  // clock. The gate is open whenever read_pipe is nonzero, so the copy never lags.
+  always_ff @(posedge clk_product or negedge rst_n) begin
+    if (!rst_n) begin
+      right_phase <= 1'b0;
+    end else begin
+      right_phase <= read_pipe[1];
+    end
+  end
+
   assign bin_even = right_phase ? right_bins[12:0] : left_bins[12:0];
   assign bin_odd = right_phase ? right_bins[25:13] : left_bins[25:13];
   assign gain_even = right_phase ? gains[35:24] : gains[11:0];
@@ -220,15 +261,16 @@ module pdaf_compensate (
   end
 
   // one word every two cycles
+  assign comp_valid_next = read_pipe[3];
+  assign comp_index_next = comp_valid ? comp_index + 9'd1 : comp_index;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       comp_valid <= 1'b0;
       comp_index <= 9'd0;
     end else begin
-      comp_valid <= read_pipe[3];
-      if (comp_valid) begin
-        comp_index <= comp_index + 9'd1;
-      end
+      comp_valid <= comp_valid_next;
+      comp_index <= comp_index_next;
     end
   end
 

@@ -19,8 +19,9 @@ module pdaf_correlate #(
   input  logic [7:0]  band_frame,
   input  logic        band_frame_end,
   output logic        band_taken,
+  output logic        band_taken_next,
   output logic        band_free,
-  output logic        corr_rd_en,
+  output logic        corr_rd_en_next,
   output logic [8:0]  corr_rd_addr_l,
   output logic [8:0]  corr_rd_addr_r,
   input  logic [63:0] corr_rd_data_l,
@@ -28,6 +29,7 @@ module pdaf_correlate #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic        cw_en,
+  output logic        cw_en_next,
   output logic [8:0]  cw_addr,
   output logic [31:0] cw_data,
   output logic        curves_ready,
@@ -138,6 +140,7 @@ module pdaf_correlate #(
   // band control
   assign band_start = band_ready && stream_idle && !curves_ready && !busy;
   assign band_done = cw_en && (cw_addr == 9'd271);
+  assign band_taken_next = band_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -286,7 +289,7 @@ module pdaf_correlate #(
     end
   end
 
-  assign corr_rd_en = read_pipe[1];
+  assign corr_rd_en_next = read_now;
 
   // bank reads
   // The left word is read one cycle before its low bin is selected (left_bin is odd then),
@@ -436,11 +439,13 @@ module pdaf_correlate #(
   assign shift_word = {{28{!minimum_shift[4]}}, minimum_shift[3:0]};
 
   // curve writes
+  assign cw_en_next = emit_value || emit_minimum || emit_shift;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cw_en <= 1'b0;
     end else begin
-      cw_en <= emit_value || emit_minimum || emit_shift;
+      cw_en <= cw_en_next;
     end
   end
 

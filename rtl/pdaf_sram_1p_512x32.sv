@@ -1,8 +1,9 @@
 // Single-port 512x32 SRAM wrapper
 module pdaf_sram_1p_512x32 (
   input  logic        clk,
-  input  logic        cs,
-  input  logic        we,
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
   input  logic [8:0]  addr,
   input  logic [31:0] wdata,
   output logic [31:0] rdata
@@ -10,9 +11,9 @@ module pdaf_sram_1p_512x32 (
 
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (cs),
-    .A_WEN       (cs & we),
-    .A_REN       (cs & ~we),
+    .A_MEN       (men),
+    .A_WEN       (wen),
+    .A_REN       (ren),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),

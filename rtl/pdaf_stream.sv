@@ -3,12 +3,14 @@
 // Reads are issued against credits for the output register and a four-word skid FIFO, which
 // covers the macro's two-cycle read latency, so a word leaves every cycle while crv_ready
 // stays high. crv_ready only selects between next states that are computed from flops.
+// The memory's enables come from flops loaded with their values for the next cycle.
 module pdaf_stream (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_se,
 
   input  logic        cw_en,
+  input  logic        cw_en_next,
   input  logic [8:0]  cw_addr,
   input  logic [31:0] cw_data,
   input  logic        curves_ready,
@@ -16,8 +18,9 @@ module pdaf_stream (
   output logic        curves_taken,
   output logic        stream_idle,
 
-  output logic        cm_cs,
-  output logic        cm_we,
+  output logic        cm_men,
+  output logic        cm_wen,
+  output logic        cm_ren,
   output logic [8:0]  cm_addr,
   output logic [31:0] cm_wdata,
   input  logic [31:0] cm_rdata,
@@ -34,6 +37,7 @@ module pdaf_stream (
   logic        band_start;
   logic        reading;
   logic        read_request;
+  logic        read_request_next;
   logic        read_done;
   logic        read_final;
   logic        request_next;
@@ -61,9 +65,18 @@ module pdaf_stream (
   logic        next_last;
   logic        word_clock;
 
-  // curve memory pins
-  assign cm_cs = cw_en || read_request;
-  assign cm_we = cw_en;
+  // Curve memory pins. cw_en is already a flop and serves as the write enable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cm_men <= 1'b0;
+      cm_ren <= 1'b0;
+    end else begin
+      cm_men <= cw_en_next || read_request_next;
+      cm_ren <= read_request_next && !cw_en_next;
+    end
+  end
+
+  assign cm_wen = cw_en;
   assign cm_addr = cw_en ? cw_addr : read_addr;
   assign cm_wdata = cw_data;
 
@@ -83,6 +96,7 @@ module pdaf_stream (
   assign read_done = read_request && !cw_en;
   assign read_final = read_done && (read_addr == LAST_ADDR);
   assign request_next = band_start || (reading && !read_final && (!read_request || read_done) && (credit != 3'd0));
+  assign read_request_next = request_next || (read_request && !read_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,7 +109,7 @@ module pdaf_stream (
       end else if (read_final) begin
         reading <= 1'b0;
       end
-      read_request <= request_next || (read_request && !read_done);
+      read_request <= read_request_next;
       if (band_start) begin
         read_addr <= '0;
       end else if (read_done) begin

@@ -136,8 +136,8 @@ module pdaf_top #(
   logic [31:0] rb_rd_data_r;
 
   // gain table
-  logic        gt_cs;
-  logic        gt_we;
+  logic        gt_men;
+  logic        gt_wen;
   logic [8:0]  gt_addr;
   logic [63:0] gt_wdata;
   logic [63:0] gt_rdata;
@@ -145,30 +145,37 @@ module pdaf_top #(
   // compensation to accumulation
   logic        core_enable;
   logic        row_start;
+  logic        row_start_next;
   logic        row_release;
   logic        comp_valid;
+  logic        comp_valid_next;
   logic [8:0]  comp_index;
+  logic [8:0]  comp_index_next;
   logic [31:0] comp_left;
   logic [31:0] comp_right;
 
   // accumulator banks
-  logic        acc_l_a_cs;
-  logic        acc_l_a_we;
+  logic        acc_l_a_men;
+  logic        acc_l_a_wen;
+  logic        acc_l_a_ren;
   logic [8:0]  acc_l_a_addr;
   logic [63:0] acc_l_a_wdata;
   logic [63:0] acc_l_a_rdata;
-  logic        acc_l_b_cs;
-  logic        acc_l_b_we;
+  logic        acc_l_b_men;
+  logic        acc_l_b_wen;
+  logic        acc_l_b_ren;
   logic [8:0]  acc_l_b_addr;
   logic [63:0] acc_l_b_wdata;
   logic [63:0] acc_l_b_rdata;
-  logic        acc_r_a_cs;
-  logic        acc_r_a_we;
+  logic        acc_r_a_men;
+  logic        acc_r_a_wen;
+  logic        acc_r_a_ren;
   logic [8:0]  acc_r_a_addr;
   logic [63:0] acc_r_a_wdata;
   logic [63:0] acc_r_a_rdata;
-  logic        acc_r_b_cs;
-  logic        acc_r_b_we;
+  logic        acc_r_b_men;
+  logic        acc_r_b_wen;
+  logic        acc_r_b_ren;
   logic [8:0]  acc_r_b_addr;
   logic [63:0] acc_r_b_wdata;
   logic [63:0] acc_r_b_rdata;
@@ -181,8 +188,9 @@ module pdaf_top #(
   logic [7:0]  band_frame;
   logic        band_frame_end;
   logic        band_taken;
+  logic        band_taken_next;
   logic        band_free;
-  logic        corr_rd_en;
+  logic        corr_rd_en_next;
   logic [8:0]  corr_rd_addr_l;
   logic [8:0]  corr_rd_addr_r;
   logic [63:0] corr_rd_data_l;
@@ -192,6 +200,7 @@ module pdaf_top #(
 
   // curves, correlation to stream
   logic        cw_en;
+  logic        cw_en_next;
   logic [8:0]  cw_addr;
   logic [31:0] cw_data;
   logic        curves_ready;
@@ -202,8 +211,9 @@ module pdaf_top #(
   logic [15:0] band_cycles;
 
   // curve memory
-  logic        cm_cs;
-  logic        cm_we;
+  logic        cm_men;
+  logic        cm_wen;
+  logic        cm_ren;
   logic [8:0]  cm_addr;
   logic [31:0] cm_wdata;
   logic [31:0] cm_rdata;
@@ -305,35 +315,40 @@ module pdaf_top #(
 
   // compensation, clk_core
   pdaf_compensate u_compensate (
-    .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .test_se      (test_se),
-    .core_enable  (core_enable),
-    .row_start    (row_start),
-    .row_release  (row_release),
-    .rb_rd_en     (rb_rd_en),
-    .rb_rd_addr   (rb_rd_addr),
-    .rb_rd_data_l (rb_rd_data_l),
-    .rb_rd_data_r (rb_rd_data_r),
-    .gt_cs        (gt_cs),
-    .gt_we        (gt_we),
-    .gt_addr      (gt_addr),
-    .gt_wdata     (gt_wdata),
-    .gt_rdata     (gt_rdata),
-    .gain_req     (gain_req),
-    .gain_index   (gain_index),
-    .gain_word    (gain_word),
-    .gain_ack     (gain_ack),
-    .comp_valid   (comp_valid),
-    .comp_index   (comp_index),
-    .comp_left    (comp_left),
-    .comp_right   (comp_right)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .test_se         (test_se),
+    .core_enable     (core_enable),
+    .row_start       (row_start),
+    .row_start_next  (row_start_next),
+    .row_release     (row_release),
+    .rb_rd_en        (rb_rd_en),
+    .rb_rd_addr      (rb_rd_addr),
+    .rb_rd_data_l    (rb_rd_data_l),
+    .rb_rd_data_r    (rb_rd_data_r),
+    .gt_men          (gt_men),
+    .gt_wen          (gt_wen),
+    .gt_addr         (gt_addr),
+    .gt_wdata        (gt_wdata),
+    .gt_rdata        (gt_rdata),
+    .gain_req        (gain_req),
+    .gain_index      (gain_index),
+    .gain_word       (gain_word),
+    .gain_ack        (gain_ack),
+    .comp_valid      (comp_valid),
+    .comp_valid_next (comp_valid_next),
+    .comp_index      (comp_index),
+    .comp_index_next (comp_index_next),
+    .comp_left       (comp_left),
+    .comp_right      (comp_right)
   );
 
+  // The row-buffer read flop also enables the gain table's reads.
   pdaf_sram_1p_512x64 u_gain (
     .clk   (core_clk),
-    .cs    (gt_cs),
-    .we    (gt_we),
+    .men   (gt_men),
+    .wen   (gt_wen),
+    .ren   (rb_rd_en),
     .addr  (gt_addr),
     .wdata (gt_wdata),
     .rdata (gt_rdata)
@@ -341,65 +356,74 @@ module pdaf_top #(
 
   // accumulation and band control, clk_core
   pdaf_accumulate u_accumulate (
-    .clk            (core_clk),
-    .rst_n          (core_rst_n),
-    .test_se        (test_se),
-    .cfg_enable     (cfg_enable),
-    .cfg_band_rows  (cfg_band_rows),
-    .core_enable    (core_enable),
-    .core_busy      (core_busy),
-    .row_req        (row_req),
-    .row_req_data   (row_req_data),
-    .row_req_first  (row_req_first),
-    .row_req_last   (row_req_last),
-    .row_ack        (row_ack),
-    .row_start      (row_start),
-    .row_release    (row_release),
-    .comp_valid     (comp_valid),
-    .comp_index     (comp_index),
-    .comp_left      (comp_left),
-    .comp_right     (comp_right),
-    .acc_l_a_cs     (acc_l_a_cs),
-    .acc_l_a_we     (acc_l_a_we),
-    .acc_l_a_addr   (acc_l_a_addr),
-    .acc_l_a_wdata  (acc_l_a_wdata),
-    .acc_l_a_rdata  (acc_l_a_rdata),
-    .acc_l_b_cs     (acc_l_b_cs),
-    .acc_l_b_we     (acc_l_b_we),
-    .acc_l_b_addr   (acc_l_b_addr),
-    .acc_l_b_wdata  (acc_l_b_wdata),
-    .acc_l_b_rdata  (acc_l_b_rdata),
-    .acc_r_a_cs     (acc_r_a_cs),
-    .acc_r_a_we     (acc_r_a_we),
-    .acc_r_a_addr   (acc_r_a_addr),
-    .acc_r_a_wdata  (acc_r_a_wdata),
-    .acc_r_a_rdata  (acc_r_a_rdata),
-    .acc_r_b_cs     (acc_r_b_cs),
-    .acc_r_b_we     (acc_r_b_we),
-    .acc_r_b_addr   (acc_r_b_addr),
-    .acc_r_b_wdata  (acc_r_b_wdata),
-    .acc_r_b_rdata  (acc_r_b_rdata),
-    .band_ready     (band_ready),
-    .band_bank      (band_bank),
-    .band_rows      (band_rows),
-    .band_number    (band_number),
-    .band_frame     (band_frame),
-    .band_frame_end (band_frame_end),
-    .band_taken     (band_taken),
-    .band_free      (band_free),
-    .corr_rd_en     (corr_rd_en),
-    .corr_rd_addr_l (corr_rd_addr_l),
-    .corr_rd_addr_r (corr_rd_addr_r),
-    .corr_rd_data_l (corr_rd_data_l),
-    .corr_rd_data_r (corr_rd_data_r),
-    .rows_accepted  (rows_accepted),
-    .row_cycles     (row_cycles)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .test_se         (test_se),
+    .cfg_enable      (cfg_enable),
+    .cfg_band_rows   (cfg_band_rows),
+    .core_enable     (core_enable),
+    .core_busy       (core_busy),
+    .row_req         (row_req),
+    .row_req_data    (row_req_data),
+    .row_req_first   (row_req_first),
+    .row_req_last    (row_req_last),
+    .row_ack         (row_ack),
+    .row_start       (row_start),
+    .row_start_next  (row_start_next),
+    .row_release     (row_release),
+    .comp_valid      (comp_valid),
+    .comp_valid_next (comp_valid_next),
+    .comp_index      (comp_index),
+    .comp_index_next (comp_index_next),
+    .comp_left       (comp_left),
+    .comp_right      (comp_right),
+    .acc_l_a_men     (acc_l_a_men),
+    .acc_l_a_wen     (acc_l_a_wen),
+    .acc_l_a_ren     (acc_l_a_ren),
+    .acc_l_a_addr    (acc_l_a_addr),
+    .acc_l_a_wdata   (acc_l_a_wdata),
+    .acc_l_a_rdata   (acc_l_a_rdata),
+    .acc_l_b_men     (acc_l_b_men),
+    .acc_l_b_wen     (acc_l_b_wen),
+    .acc_l_b_ren     (acc_l_b_ren),
+    .acc_l_b_addr    (acc_l_b_addr),
+    .acc_l_b_wdata   (acc_l_b_wdata),
+    .acc_l_b_rdata   (acc_l_b_rdata),
+    .acc_r_a_men     (acc_r_a_men),
+    .acc_r_a_wen     (acc_r_a_wen),
+    .acc_r_a_ren     (acc_r_a_ren),
+    .acc_r_a_addr    (acc_r_a_addr),
+    .acc_r_a_wdata   (acc_r_a_wdata),
+    .acc_r_a_rdata   (acc_r_a_rdata),
+    .acc_r_b_men     (acc_r_b_men),
+    .acc_r_b_wen     (acc_r_b_wen),
+    .acc_r_b_ren     (acc_r_b_ren),
+    .acc_r_b_addr    (acc_r_b_addr),
+    .acc_r_b_wdata   (acc_r_b_wdata),
+    .acc_r_b_rdata   (acc_r_b_rdata),
+    .band_ready      (band_ready),
+    .band_bank       (band_bank),
+    .band_rows       (band_rows),
+    .band_number     (band_number),
+    .band_frame      (band_frame),
+    .band_frame_end  (band_frame_end),
+    .band_taken      (band_taken),
+    .band_taken_next (band_taken_next),
+    .band_free       (band_free),
+    .corr_rd_en_next (corr_rd_en_next),
+    .corr_rd_addr_l  (corr_rd_addr_l),
+    .corr_rd_addr_r  (corr_rd_addr_r),
+    .corr_rd_data_l  (corr_rd_data_l),
+    .corr_rd_data_r  (corr_rd_data_r),
+    .rows_accepted   (rows_accepted),
+    .row_cycles      (row_cycles)
   );
 
   pdaf_sram_1p_512x64 u_acc_l_a (
     .clk   (core_clk),
-    .cs    (acc_l_a_cs),
-    .we    (acc_l_a_we),
+    .men   (acc_l_a_men),
+    .wen   (acc_l_a_wen),
+    .ren   (acc_l_a_ren),
     .addr  (acc_l_a_addr),
     .wdata (acc_l_a_wdata),
     .rdata (acc_l_a_rdata)
@@ -407,8 +431,9 @@ module pdaf_top #(
 
   pdaf_sram_1p_512x64 u_acc_l_b (
     .clk   (core_clk),
-    .cs    (acc_l_b_cs),
-    .we    (acc_l_b_we),
+    .men   (acc_l_b_men),
+    .wen   (acc_l_b_wen),
+    .ren   (acc_l_b_ren),
     .addr  (acc_l_b_addr),
     .wdata (acc_l_b_wdata),
     .rdata (acc_l_b_rdata)
@@ -416,8 +441,9 @@ module pdaf_top #(
 
   pdaf_sram_1p_512x64 u_acc_r_a (
     .clk   (core_clk),
-    .cs    (acc_r_a_cs),
-    .we    (acc_r_a_we),
+    .men   (acc_r_a_men),
+    .wen   (acc_r_a_wen),
+    .ren   (acc_r_a_ren),
     .addr  (acc_r_a_addr),
     .wdata (acc_r_a_wdata),
     .rdata (acc_r_a_rdata)
@@ -425,8 +451,9 @@ module pdaf_top #(
 
   pdaf_sram_1p_512x64 u_acc_r_b (
     .clk   (core_clk),
-    .cs    (acc_r_b_cs),
-    .we    (acc_r_b_we),
+    .men   (acc_r_b_men),
+    .wen   (acc_r_b_wen),
+    .ren   (acc_r_b_ren),
     .addr  (acc_r_b_addr),
     .wdata (acc_r_b_wdata),
     .rdata (acc_r_b_rdata)
@@ -434,31 +461,33 @@ module pdaf_top #(
 
   // correlation, clk_core
   pdaf_correlate #(.LANES(LANES)) u_correlate (
-    .clk            (core_clk),
-    .rst_n          (core_rst_n),
-    .test_se        (test_se),
-    .band_ready     (band_ready),
-    .band_bank      (band_bank),
-    .band_rows      (band_rows),
-    .band_number    (band_number),
-    .band_frame     (band_frame),
-    .band_frame_end (band_frame_end),
-    .band_taken     (band_taken),
-    .band_free      (band_free),
-    .corr_rd_en     (corr_rd_en),
-    .corr_rd_addr_l (corr_rd_addr_l),
-    .corr_rd_addr_r (corr_rd_addr_r),
-    .corr_rd_data_l (corr_rd_data_l),
-    .corr_rd_data_r (corr_rd_data_r),
-    .cw_en          (cw_en),
-    .cw_addr        (cw_addr),
-    .cw_data        (cw_data),
-    .curves_ready   (curves_ready),
-    .curves_header  (curves_header),
-    .curves_taken   (curves_taken),
-    .stream_idle    (stream_idle),
-    .bands_done     (bands_done),
-    .band_cycles    (band_cycles)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .test_se         (test_se),
+    .band_ready      (band_ready),
+    .band_bank       (band_bank),
+    .band_rows       (band_rows),
+    .band_number     (band_number),
+    .band_frame      (band_frame),
+    .band_frame_end  (band_frame_end),
+    .band_taken      (band_taken),
+    .band_taken_next (band_taken_next),
+    .band_free       (band_free),
+    .corr_rd_en_next (corr_rd_en_next),
+    .corr_rd_addr_l  (corr_rd_addr_l),
+    .corr_rd_addr_r  (corr_rd_addr_r),
+    .corr_rd_data_l  (corr_rd_data_l),
+    .corr_rd_data_r  (corr_rd_data_r),
+    .cw_en           (cw_en),
+    .cw_en_next      (cw_en_next),
+    .cw_addr         (cw_addr),
+    .cw_data         (cw_data),
+    .curves_ready    (curves_ready),
+    .curves_header   (curves_header),
+    .curves_taken    (curves_taken),
+    .stream_idle     (stream_idle),
+    .bands_done      (bands_done),
+    .band_cycles     (band_cycles)
   );
 
   // curve stream, clk_core
@@ -467,14 +496,16 @@ module pdaf_top #(
     .rst_n         (core_rst_n),
     .test_se       (test_se),
     .cw_en         (cw_en),
+    .cw_en_next    (cw_en_next),
     .cw_addr       (cw_addr),
     .cw_data       (cw_data),
     .curves_ready  (curves_ready),
     .curves_header (curves_header),
     .curves_taken  (curves_taken),
     .stream_idle   (stream_idle),
-    .cm_cs         (cm_cs),
-    .cm_we         (cm_we),
+    .cm_men        (cm_men),
+    .cm_wen        (cm_wen),
+    .cm_ren        (cm_ren),
     .cm_addr       (cm_addr),
     .cm_wdata      (cm_wdata),
     .cm_rdata      (cm_rdata),
@@ -486,8 +517,9 @@ module pdaf_top #(
 
   pdaf_sram_1p_512x32 u_curve (
     .clk   (core_clk),
-    .cs    (cm_cs),
-    .we    (cm_we),
+    .men   (cm_men),
+    .wen   (cm_wen),
+    .ren   (cm_ren),
     .addr  (cm_addr),
     .wdata (cm_wdata),
     .rdata (cm_rdata)

@@ -15,10 +15,10 @@ bind pdaf_top pdaf_activity_clocks activity_clocks (.clk_core(clk_core), .clk_rd
 bind pdaf_clock_gate pdaf_activity_count #("open") activity_open (clk, enable | test_enable);
 
 // macro enables, the row buffers written on clk_rd and read on clk_core
-bind pdaf_sram_1p_512x64 pdaf_activity_count #("u_macro.A_MEN") activity_a_men (clk, cs);
-bind pdaf_sram_1p_512x64 pdaf_activity_count #("u_macro.A_WEN") activity_a_wen (clk, cs & we);
-bind pdaf_sram_1p_512x32 pdaf_activity_count #("u_macro.A_MEN") activity_a_men (clk, cs);
-bind pdaf_sram_1p_512x32 pdaf_activity_count #("u_macro.A_WEN") activity_a_wen (clk, cs & we);
+bind pdaf_sram_1p_512x64 pdaf_activity_count #("u_macro.A_MEN") activity_a_men (clk, men);
+bind pdaf_sram_1p_512x64 pdaf_activity_count #("u_macro.A_WEN") activity_a_wen (clk, wen);
+bind pdaf_sram_1p_512x32 pdaf_activity_count #("u_macro.A_MEN") activity_a_men (clk, men);
+bind pdaf_sram_1p_512x32 pdaf_activity_count #("u_macro.A_WEN") activity_a_wen (clk, wen);
 bind pdaf_sram_2p_512x32 pdaf_activity_count #("u_macro.A_MEN", "clk_rd") activity_a_men (wr_clk, wr_en);
 bind pdaf_sram_2p_512x32 pdaf_activity_count #("u_macro.B_MEN", "clk_core") activity_b_men (rd_clk, rd_en);
 
@@ -109,10 +109,14 @@ bind pdaf_compensate pdaf_activity_count #("read_gap") activity_read_gap (clk, 1
 bind pdaf_compensate pdaf_activity_count #("read_addr") activity_read_addr (clk, read_now);
 bind pdaf_compensate pdaf_activity_count #("read_pipe") activity_read_pipe (clk, 1'b1);
 bind pdaf_compensate pdaf_activity_count #("row_release") activity_row_release (clk, 1'b1);
-bind pdaf_compensate pdaf_activity_count #("gain_ack") activity_gain_ack (clk, gain_write | ~gain_req_sync);
+bind pdaf_compensate pdaf_activity_count #("rb_rd_en") activity_rb_rd_en (clk, 1'b1);
+bind pdaf_compensate pdaf_activity_count #("gain_ack") activity_gain_ack (clk, gt_wen | ~gain_req_sync);
+bind pdaf_compensate pdaf_activity_count #("gt_men") activity_gt_men (clk, 1'b1);
+bind pdaf_compensate pdaf_activity_count #("gt_wen") activity_gt_wen (clk, 1'b1);
 bind pdaf_compensate pdaf_activity_count #("left_bins") activity_left_bins (clk_left, 1'b1);
 bind pdaf_compensate pdaf_activity_count #("right_bins") activity_right_bins (clk_right, 1'b1);
 bind pdaf_compensate pdaf_activity_count #("gains") activity_gains (clk_gain, 1'b1);
+bind pdaf_compensate pdaf_activity_count #("right_phase") activity_right_phase (clk_product, 1'b1);
 bind pdaf_compensate pdaf_activity_count #("low_even") activity_low_even (clk_product, 1'b1);
 bind pdaf_compensate pdaf_activity_count #("high_even") activity_high_even (clk_product, 1'b1);
 bind pdaf_compensate pdaf_activity_count #("low_odd") activity_low_odd (clk_product, 1'b1);
@@ -174,6 +178,18 @@ bind pdaf_accumulate pdaf_activity_count #("rdata_l_a") activity_rdata_l_a (clk_
 bind pdaf_accumulate pdaf_activity_count #("rdata_l_b") activity_rdata_l_b (clk_left_b, 1'b1);
 bind pdaf_accumulate pdaf_activity_count #("rdata_r_a") activity_rdata_r_a (clk_right_a, 1'b1);
 bind pdaf_accumulate pdaf_activity_count #("rdata_r_b") activity_rdata_r_b (clk_right_b, 1'b1);
+bind pdaf_accumulate pdaf_activity_count #("acc_l_a_men") activity_acc_l_a_men (clk, 1'b1);
+bind pdaf_accumulate pdaf_activity_count #("acc_l_a_wen") activity_acc_l_a_wen (clk, 1'b1);
+bind pdaf_accumulate pdaf_activity_count #("acc_l_a_ren") activity_acc_l_a_ren (clk, 1'b1);
+bind pdaf_accumulate pdaf_activity_count #("acc_r_a_men") activity_acc_r_a_men (clk, 1'b1);
+bind pdaf_accumulate pdaf_activity_count #("acc_r_a_wen") activity_acc_r_a_wen (clk, 1'b1);
+bind pdaf_accumulate pdaf_activity_count #("acc_r_a_ren") activity_acc_r_a_ren (clk, 1'b1);
+bind pdaf_accumulate pdaf_activity_count #("acc_l_b_men") activity_acc_l_b_men (clk, 1'b1);
+bind pdaf_accumulate pdaf_activity_count #("acc_l_b_wen") activity_acc_l_b_wen (clk, 1'b1);
+bind pdaf_accumulate pdaf_activity_count #("acc_l_b_ren") activity_acc_l_b_ren (clk, 1'b1);
+bind pdaf_accumulate pdaf_activity_count #("acc_r_b_men") activity_acc_r_b_men (clk, 1'b1);
+bind pdaf_accumulate pdaf_activity_count #("acc_r_b_wen") activity_acc_r_b_wen (clk, 1'b1);
+bind pdaf_accumulate pdaf_activity_count #("acc_r_b_ren") activity_acc_r_b_ren (clk, 1'b1);
 
 // correlation
 bind pdaf_correlate pdaf_activity_count #("busy") activity_busy (clk, band_start | band_done);
@@ -223,6 +239,8 @@ bind pdaf_lane pdaf_activity_count #("snapshot") activity_snapshot (clk, capture
 
 // curve stream
 // One item per FIFO entry: each loads only when the write pointer is on it.
+bind pdaf_stream pdaf_activity_count #("cm_men") activity_cm_men (clk, 1'b1);
+bind pdaf_stream pdaf_activity_count #("cm_ren") activity_cm_ren (clk, 1'b1);
 bind pdaf_stream pdaf_activity_count #("curves_taken") activity_curves_taken (clk, 1'b1);
 bind pdaf_stream pdaf_activity_count #("reading") activity_reading (clk, band_start | read_final);
 bind pdaf_stream pdaf_activity_count #("read_request") activity_read_request (clk, 1'b1);
