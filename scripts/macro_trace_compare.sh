@@ -1,11 +1,16 @@
 #!/usr/bin/env bash
 # Macro pin traces of every bench run, on a reference revision's RTL and on the working tree's
-# Usage: scripts/macro_trace_compare.sh [REVISION [PATCH ...]]   (default 0a2c3ae, release 2.0)
+# Usage: scripts/macro_trace_compare.sh [REVISION [PATCH ...]]
+#   default: release 2.0 (0a2c3ae) with tests/cases/trace/gain_write_late.patch, which
+#   moves its gain-table write one cycle later as release 3.0 does
 # A PATCH is applied to the reference RTL before the build. MACRO_TRACE_OUT sets the output folder.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-revision=${1:-0a2c3ae}
+if [ $# -eq 0 ]; then
+  set -- 0a2c3ae tests/cases/trace/gain_write_late.patch
+fi
+revision=$1
 patches=("${@:2}")
 out=$(realpath -m "${MACRO_TRACE_OUT:-build/macro_trace}")
 srams=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -94,6 +99,7 @@ simulate() {
   log="$out/$side/run.$name.log"
   timeout 900 "$out/$side/obj/bench" +verilator+seed+1 $plusargs "+period_ns=$period" > "$log" 2>&1 || status=$?
   grep "^MACRO " "$log" | LC_ALL=C sort -k2,2n > "$out/$side/trace.$name.txt" || true
+  grep "^MACRO CONFLICT" "$log" > "$out/$side/conflict.$name.txt" || true
   echo "$status" > "$out/$side/status.$name"
 }
 
@@ -125,6 +131,10 @@ for plusargs in "${runs[@]}"; do
       problems=$((problems + 1))
     elif ! grep -q "^BENCH PASS" "$log" || grep -q "^BENCH FAIL" "$log"; then
       echo "$name: $side did not pass the bench, see $log"
+      problems=$((problems + 1))
+    fi
+    if [ -s "$out/$side/conflict.$name.txt" ]; then
+      echo "$name: $side enabled a write and a read together: $(head -1 "$out/$side/conflict.$name.txt")"
       problems=$((problems + 1))
     fi
     if [ ! -s "$out/$side/trace.$name.txt" ]; then

@@ -20,6 +20,13 @@ module pdaf_macro_trace_port #(
     $display("MACRO %0.3f %m %s MEN=%b WEN=%b REN=%b ADDR=%h DIN=%h BM=%h", $realtime, PORT, men, wen, ren, addr, din, bm);
   end
 
+  // The wrappers no longer form WEN and REN from one select, so a port that
+  // sees both high is reported.
+  always @(posedge clk) begin
+    if (men === 1'b1 && wen === 1'b1 && ren === 1'b1)
+      $display("MACRO CONFLICT %0.3f %m %s write and read enabled together", $realtime, PORT);
+  end
+
 endmodule
 
 bind RM_IHPSG13_1P_512x64_c2_bm_bist pdaf_macro_trace_port #("A", 9, 64) trace_a (
