@@ -2,6 +2,7 @@
 # Macro pin traces of every bench run, on a reference revision's RTL and on the working tree's
 # Usage: scripts/macro_trace_compare.sh [REVISION [PATCH ...]]   (default 0a2c3ae, release 2.0)
 # A PATCH is applied to the reference RTL before the build. MACRO_TRACE_OUT sets the output folder.
+# Release 3.0 against release 2.0: scripts/macro_trace_compare.sh 0a2c3ae tests/trace/gain_write_late.patch
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,16 +28,17 @@ done
 git rev-parse --verify --quiet "$revision^{commit}" > /dev/null || fail "no revision $revision"
 
 # bench, runs and clk_core period from the working tree's design.json
-read -r top bench period < <(python3 -c '
+settings=$(python3 -c '
 import json
 design = json.load(open("design.json"))
 core = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_core"]
-print(design["bench"]["top"], ",".join(design["bench"]["files"]), core[0])')
-mapfile -t runs < <(python3 -c '
+print(design["bench"]["top"], ",".join(design["bench"]["files"]), core[0])') || fail "design.json has no bench or clk_core period"
+read -r top bench period <<< "$settings"
+runs_text=$(python3 -c '
 import json
-for plusargs in json.load(open("design.json"))["bench"]["plusargs"]:
-    print(plusargs)')
-[ "${#runs[@]}" -gt 0 ] || fail "design.json lists no bench runs"
+print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))') || fail "design.json lists no bench runs"
+mapfile -t runs <<< "$runs_text"
+[ -n "$runs_text" ] || fail "design.json lists no bench runs"
 for file in ${bench//,/ }; do
   [ -f "$file" ] || fail "no $file"
 done
@@ -45,19 +47,21 @@ rm -rf "$out"
 mkdir -p "$out/reference/tree" "$out/current"
 
 # reference RTL, with the file list of its own design.json
-mapfile -t reference_files < <(git show "$revision:design.json" | python3 -c '
+reference_text=$(git show "$revision:design.json" | python3 -c '
 import json, sys
-print("\n".join(json.load(sys.stdin)["files"]))')
+print("\n".join(json.load(sys.stdin)["files"]))') || fail "no RTL file list in $revision's design.json"
+mapfile -t reference_files <<< "$reference_text"
 for file in "${reference_files[@]}"; do
   mkdir -p "$out/reference/tree/$(dirname "$file")"
   git show "$revision:$file" > "$out/reference/tree/$file"
 done
 for file in "${patches[@]}"; do
-  patch -s -p1 -d "$out/reference/tree" < "$file" || fail "$file does not apply to $revision"
+  patch -s -f -N -p1 -d "$out/reference/tree" < "$file" || fail "$file does not apply to $revision"
 done
-mapfile -t current_files < <(python3 -c '
+current_text=$(python3 -c '
 import json
-print("\n".join(json.load(open("design.json"))["files"]))')
+print("\n".join(json.load(open("design.json"))["files"]))') || fail "no RTL file list in design.json"
+mapfile -t current_files <<< "$current_text"
 
 echo "reference $revision${patches[*]:+ with ${patches[*]}}, current working tree"
 echo "runs: ${runs[*]}, +period_ns=$period"
