@@ -60,7 +60,13 @@ Mutant 3 against the traces
 
 A scratch clone of main with mutant 3 applied by hand (``assign add_b_next = 1'b1 ? ...``) was run through ``scripts/macro_trace_compare.sh``:
 
-MUTANT3_RESULT
+Every bench run passed on it, and 11 of the 12 traces differed from release 2.0's, each with the extra bank B reads (``disparity`` alone was identical)::
+
+    workload: traces differ (527160 reference lines, 527160 current), first differences:
+    ...
+    TRACE FAIL: 11 of 12 runs differ, 0 runs with problems
+
+So the comparison catches what the locked bench can't see here. It is not part of sign-off's mutants check, which draws on the bench alone.
 
 What was not run here
 ---------------------
