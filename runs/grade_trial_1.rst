@@ -17,4 +17,10 @@ WNS and TNS are the func mode's setup at the slow corner and hold the worst of b
     eco reset clear: 3 endpoints below 0.2 ns, worst -0.809600 u_acc_l_a.u_macro/A_REN; 1673 other endpoints set false for this repair
     eco reset clear: after repair 0 endpoints below 0.2 ns, worst
 
-``scripts/timing_classes.sh`` on the final database with the flow's SPEF found no setup endpoint within 0.1 ns in any mode and no hold endpoint within 0.05 ns. The flow closes the grade on its own extraction without a change, and the design changes that follow (runs/macro_enables.rst, runs/reset_trees.rst) fix the two failing classes at their cause rather than leaving them to repair. Sign-off was not run on this build, and its power was not read.
+``scripts/timing_classes.sh`` on the final database with the flow's SPEF found no setup endpoint within 0.1 ns in any mode and no hold endpoint within 0.05 ns. The flow closes the grade on its own extraction without a change, and the design changes that follow (runs/macro_enables.rst, runs/reset_trees.rst) fix the two failing classes at their cause rather than leaving them to repair. Sign-off's corners, parasitics, slack and power checks then ran on the build (``signoff run --only corners,parasitics,slack,power``, 4 cores)::
+
+    PASS  power        6 of 6 items passed, 219 s
+    PASS  slack        57 of 57 items passed, 223 s
+    figures: power_mw=14.316 period_ns=8 setup_slack_ns=0.087693 hold_slack_ns=0.076766
+
+Power on the workload at 8.0 ns is 14.316 mW against release 2.0's 14.125 mW at 8.474 ns. ``make reset-clear`` on sign-off's extraction passed with the macro enables at +0.463 ns (setup, slow) and +0.977 ns (hold, fast), both at ``u_acc_l_a``, after the ECO's repair.
