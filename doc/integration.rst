@@ -64,7 +64,7 @@ Each raw clock port drives a single buffer beside its pin. clk_core and clk_rd t
 ==========  ===========  ========================  ==================================
 port        period (ns)  source                    reaches
 ==========  ===========  ========================  ==================================
-clk_core    8.474        logic-die PLL             core logic and macros, behind ``u_occ_core``
+clk_core    8.0          logic-die PLL             core logic and macros, behind ``u_occ_core``
 clk_rd      8.333        readout timing generator  input channel, behind ``u_occ_rd``
 clk_reg     20           sensor sequencer          register port
 scan_clk    40           test controller           all three domains in test
@@ -140,7 +140,7 @@ Values are max and min in ns, where "+ lag" and "- lag" mark the budgets that th
      - as func, with ``test_so[7]`` on scan_clk and timed
      - scan_clk, 16.0 / 0.0
    * - resets and ``test_occ_*`` (in)
-     - asynchronous, 8.0 ns max from the port inside the block, hold cut
+     - asynchronous, 7.5 ns max from the port inside the block, hold cut
      - as func
      - as func
    * - ``test_mode``, ``test_se``
