@@ -143,7 +143,10 @@ if {$mode eq "func"} {
 # repair_design estimates the nets that it visits again, so on a long routed net it
 # can leave a slew or capacitance miss that the extraction shows (0.648 ns at an
 # SRAM data pin behind a buf_1 in the per-strip trial). Such a driver, if it is a
-# buffer or an inverter, takes the cell of its kind four times as strong.
+# buffer or an inverter, takes the cell of its kind four times as strong. A scan
+# flop takes its drive-2 cell, whose limit is 600 fF: a 1,140 um scan link from
+# u_regs.state[4] to an east port register read 304 fF against 300 at sign-off
+# in the first record run of release 3.0.
 proc upsize_electrical_drivers {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -159,8 +162,15 @@ proc upsize_electrical_drivers {} {
     }
   }
   set stronger {1 4 2 8 4 8 8 16}
+  set stronger_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
   dict for {name inst} $drivers {
     set master [[$inst getMaster] getName]
+    if {![$inst isDoNotTouch] && [dict exists $stronger_flops $master]} {
+      set cell [dict get $stronger_flops $master]
+      puts "eco: $name $master -> $cell"
+      replace_cell [$inst getName] $cell
+      continue
+    }
     if {[$inst isDoNotTouch] || ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind drive]} {
       puts "eco: electrical miss behind $name ($master) is left to sign-off"
       continue
