@@ -144,14 +144,16 @@ if {$mode eq "func"} {
 # can leave a slew or capacitance miss that the extraction shows (0.648 ns at an
 # SRAM data pin behind a buf_1 in the per-strip trial). Such a driver, if it is a
 # buffer or an inverter, takes the cell of its kind four times as strong. A scan
-# flop takes its drive-2 cell, whose limit is 600 fF: a 1,140 um scan link from
-# u_regs.state[4] to an east port register read 304 fF against 300 at sign-off
-# in the first record run of release 3.0.
+# flop gets a sg13g2_buf_4 beside it that takes over its net: a 1,140 um scan link
+# from u_regs.state[4] to an east port register read 304 fF against 300 at
+# sign-off in the first record run of release 3.0. A stronger flop would change
+# the cell on a clock net, which the ECO must not reroute.
 proc upsize_electrical_drivers {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
   set drivers [dict create]
+  set driver_pins [dict create]
   foreach {match name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
@@ -159,16 +161,27 @@ proc upsize_electrical_drivers {} {
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       dict set drivers [get_full_name [get_cells -of_objects $driver]] [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      dict set driver_pins [get_full_name $driver] 1
     }
   }
   set stronger {1 4 2 8 4 8 8 16}
-  set stronger_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set flop_buffers 0
   dict for {name inst} $drivers {
     set master [[$inst getMaster] getName]
-    if {![$inst isDoNotTouch] && [dict exists $stronger_flops $master]} {
-      set cell [dict get $stronger_flops $master]
-      puts "eco: $name $master -> $cell"
-      replace_cell [$inst getName] $cell
+    if {![$inst isDoNotTouch] && [string match sg13g2_sdf* $master]} {
+      lassign [$inst getLocation] x y
+      foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || ![dict exists $driver_pins [get_full_name $pin]]} {
+          continue
+        }
+        set buffer eco_drive_$flop_buffers
+        incr flop_buffers
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] \
+          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name $buffer
+        puts "eco: [get_full_name $pin] ($master) drives $buffer, sg13g2_buf_4"
+      }
       continue
     }
     if {[$inst isDoNotTouch] || ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind drive]} {
