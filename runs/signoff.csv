@@ -2,19 +2,19 @@ name,figure,value
 pdaf_top,bench_band_cycles,1096
 pdaf_top,bench_band_latency_cycles,2410
 pdaf_top,bench_row_cycles,1029
-pdaf_top,cell_area_um2,682819
+pdaf_top,cell_area_um2,692007
 pdaf_top,core_area_um2,3.44943e+06
 pdaf_top,die_area_um2,3.53584e+06
-pdaf_top,excepted_endpoints,22662
+pdaf_top,excepted_endpoints,22810
 pdaf_top,exceptions,43
-pdaf_top,hold_slack_ns,0.087462
-pdaf_top,max_delays_ns,8
-pdaf_top,period_ns,8.474
-pdaf_top,power_mw,14.1246
-pdaf_top,setup_slack_ns,0.45762
-pdaf_top,synth_cells,39937
-pdaf_top,timed_endpoints,50929
-pdaf_top,wire_length_um,2.21769e+06
+pdaf_top,hold_slack_ns,0.101274
+pdaf_top,max_delays_ns,7.5
+pdaf_top,period_ns,8
+pdaf_top,power_mw,14.4704
+pdaf_top,setup_slack_ns,0.110255
+pdaf_top,synth_cells,40025
+pdaf_top,timed_endpoints,51109
+pdaf_top,wire_length_um,2.26726e+06
 pdaf_top_saturate,bench_band_cycles,1096
 pdaf_top_saturate,bench_band_latency_cycles,2410
 pdaf_top_saturate,bench_row_cycles,1029
