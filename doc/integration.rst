@@ -75,12 +75,12 @@ Insertion is measured from the port to the flops and macro clock pins behind eac
 ========  ========  ===============================  ===============================  ===============================
 domain    clock     func, slow, 5% OCV               func, fast, 5% OCV               shift, slow (scan_clk)
 ========  ========  ===============================  ===============================  ===============================
-clk_core  clk_core  2.162, 2.224, 2.322 (0.160)      0.804, 0.843, 0.878 (0.074)      2.138, 2.200, 2.298 (0.160)
-clk_rd    clk_rd    2.433, 2.469, 2.503 (0.070)      0.907, 0.923, 0.937 (0.030)      2.482, 2.518, 2.552 (0.070)
-clk_reg   clk_reg   2.186, 2.249, 2.385 (0.199)      0.806, 0.831, 0.880 (0.074)      2.115, 2.178, 2.314 (0.199)
+clk_core  clk_core  2.112, 2.208, 2.328 (0.216)      0.778, 0.818, 0.854 (0.075)      2.126, 2.222, 2.342 (0.216)
+clk_rd    clk_rd    2.531, 2.571, 2.610 (0.079)      0.910, 0.921, 0.933 (0.023)      2.561, 2.600, 2.639 (0.079)
+clk_reg   clk_reg   2.110, 2.285, 2.366 (0.256)      0.764, 0.826, 0.859 (0.095)      2.093, 2.268, 2.349 (0.256)
 ========  ========  ===============================  ===============================  ===============================
 
-These are the flops' figures from the views' insertion report of signoff_rebuild_6, which lists each macro clock pin beside them (clk_core's macros at 2.126 to 2.285 ns, slow). In capture they differ from func by 0.004 ns at most, and clk_reg's domain then captures on scan_clk (2.115 to 2.314 ns). The project's own clock report on the same database, run after the ECO with flops and macro pins together, gives clk_core 2.126 to 2.322 ns and clk_rd 2.390 to 2.503 ns, so the 2.7 ns limit holds by 0.197 ns.
+These are the flops' figures from the views' insertion report of signoff_rebuild_13, the run of record of release 3.0, which lists each macro clock pin beside them (clk_core's macros at 2.176 to 2.249 ns, slow). In capture they differ from func by 0.004 ns at most, and clk_reg's domain then captures on scan_clk. The project's own clock report on the same database, on sign-off's extraction with flops and macro pins together, gives clk_core 2.107 to 2.323 ns and clk_rd 2.478 to 2.609 ns, so the 2.7 ns limit holds by 0.091 ns.
 
 The readout launches ``pix_*`` on a clk_rd tree built to 2.7 ns of insertion at the slow corner, and the packer's clk_core tree is built to the same 2.7 ns. The block's budgets already allow for that (see below), so the top needs no hold or setup repair on these ports as long as its trees keep to the figures stated there.
 
@@ -250,18 +250,18 @@ Liberty against the block, 96 arcs             pass, worst 0.15%                
 State of the block
 ------------------
 
-The views come from the run of record of release 1.1, signoff_rebuild_6, which passed every check of the sign-off command, the lock check among them, and every own check of the project; ``signoff run --release`` on the same build passed too (runs/signoff_rebuild_6.rst):
+The views come from the run of record of release 3.0, signoff_rebuild_13, which passed every check of the sign-off command, the lock check among them, and every own check of the project (runs/signoff_rebuild_13.rst):
 
 =========================================  ====================================================  ==================
 figure                                     value                                                 run
 =========================================  ====================================================  ==================
-setup slack, all modes, slow corner        +0.308 ns (``crv_ready``)                             signoff_rebuild_6
-hold slack, func and capture, fast         +0.071 ns                                             signoff_rebuild_6
-hold slack, shift, fast                    +0.056 ns                                             signoff_rebuild_6
-worst slew at an SRAM input                0.472 ns against 0.595 (``u_acc_l_a`` A_DIN[47])      signoff_rebuild_6
-spare cells                                780 in 52 groups (``spare_g*``)                       signoff_rebuild_6
+clk_core period                            8.0 ns (125 MHz)                                      signoff_rebuild_13
+setup slack, all modes, slow corner        +0.110 ns (``crv_ready``)                             signoff_rebuild_13
+hold slack, all modes, fast                +0.101 ns                                             signoff_rebuild_13
+power on the workload                      14.47 mW                                              signoff_rebuild_13
+spare cells                                870 in 58 groups (``spare_g*``)                       signoff_rebuild_13
 =========================================  ====================================================  ==================
 
-With the outside trees at the figures of Port budgets, every port group has positive setup and hold slack at every corner on sign-off's extraction: the stream outputs keep +0.537 ns of hold at the fast corner and +1.236 ns at the slow corner, ``reg_ack`` and ``reg_rdata`` +0.424 ns at the fast corner, ``pix_*`` +0.210 ns, and ``crv_ready`` +0.308 ns of setup at the slow corner (runs/port_budgets.rst). That margin is what the top's own skew between its trees and the block's reference may use; the top needs no repair on these ports while its trees keep to the stated figures and arrive no earlier than the block's mean.
+With the outside trees at the figures of Port budgets, every port group has positive setup and hold slack at every corner on the flow's extraction (``make port-slack``): ``crv_ready`` keeps +0.123 ns of setup at the slow corner and +0.117 ns of hold at the fast corner, and the stream outputs +0.434 ns of hold at the fast corner. That margin is what the top's own skew between its trees and the block's reference may use; the top needs no repair on these ports while its trees keep to the stated figures and arrive no earlier than the block's mean.
 
 Spare cells for a metal-only change are named ``spare_gNN_REGION_*``: each group has two inverters, two NAND2, a NOR2, an AND2, an XOR2, a MUX2, an A21OI, a BUF_4, a scan flop and its tie cells, with inputs tied and outputs open (doc/specification.rst, Spare cells). A change that uses one removes its tie connection, wires it in the metal layers, and must rerun sign-off; a spare flop put to use joins its domain's scan chain in the same change.

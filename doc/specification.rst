@@ -403,7 +403,7 @@ On the first 8.0 ns placement clk_core's tree has 1, 2, 10, 78 and 621 buffers o
 Paths left as they are
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The other classes that the plan expected to fail passed on release 2.0's database at 8.0 ns, and they keep their design: the row-buffer reads into the compensator with +0.232 ns and the accumulator's reads with +0.321 ns (read registers at the pins, no wire share to speak of, the macro clock pin 0.12 to 0.27 ns later than the register's), the stream's ``crv_ready`` into the output word with +0.267 ns, and the accumulator's read-add-write into the macro with +0.318 ns. The macro clock pins therefore stay balanced with the flops, and no early macro clock is built. The run of record gives their slack again.
+The other classes that the plan expected to fail passed on release 2.0's database at 8.0 ns, and they keep their design: the row-buffer reads into the compensator with +0.232 ns and the accumulator's reads with +0.321 ns (read registers at the pins, no wire share to speak of, the macro clock pin 0.12 to 0.27 ns later than the register's), the stream's ``crv_ready`` into the output word with +0.267 ns, and the accumulator's read-add-write into the macro with +0.318 ns. The macro clock pins therefore stay balanced with the flops, and no early macro clock is built. In the run of record of release 3.0 (signoff_rebuild_13) the worst of them is ``crv_ready`` at +0.110 ns, then the accumulator read into ``rdata_l_b`` at +0.201 ns and the row-buffer read at +0.352 ns, while the reset clear into the enables has +2.523 ns and the multiplier select +0.737 ns.
 
 RTL freeze
 ----------

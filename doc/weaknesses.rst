@@ -1,7 +1,7 @@
 Known weaknesses
 ================
 
-Releases 1.1 and 1.3 of ``pdaf_top`` are signed off with the weaknesses below. None of them fails a check. Each is a limit of what a stage or a check shows. The change-stage weaknesses belong to the stage that main keeps as the block's tool for its next metal-only change (:doc:`specification`, Changes on the final database), and release 1.3 is the change that showed them (``runs/release_1_3_change.rst``). Three findings of releases 1.1 and 1.3 are addressed in release 2.0, and each of them says so. For releases 1.1 and 1.3 as signed off, all of them stand.
+Releases 1.1, 1.3, 2.0 and 3.0 of ``pdaf_top`` are signed off with the weaknesses below. None of them fails a check. Each is a limit of what a stage or a check shows. The change-stage weaknesses belong to the stage that main keeps as the block's tool for its next metal-only change (:doc:`specification`, Changes on the final database), and release 1.3 is the change that showed them (``runs/release_1_3_change.rst``). Three findings of releases 1.1 and 1.3 are addressed in release 2.0, and each of them says so. For releases 1.1 and 1.3 as signed off, all of them stand.
 
 Change stage
 ------------
@@ -47,7 +47,17 @@ Mutant 107 of the mutants check, ``u_accumulate.u_req_sync.stage2 is never reset
 Mutants survive because of the gating RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutants check draws its sample from the RTL, and the gating RTL brings mutants that the locked bench can't show. In the run of record (signoff_rebuild_11, 27 of 30 and 19 of 20 control mutants caught, both above the bars, with the same survivors as signoff_rebuild_9) they are a stuck hold path on ``u_regs.gain_high[18]``, which behind its gate shows only when the register is read back after another write, the test enable inverted at ``u_correlate.u_gate_curve``'s SCE, which holds the gate open in func and changes power, not function, since every register keeps its load condition, and ``u_correlate.left_bin`` never reset, which the sequencer loads at every band start before use. In the bench run of ``make test`` the sample held ``close_band`` stuck at 1 as ``u_accumulate.closed_end``'s load condition, which changes it only in cycles whose value is overwritten before use. The testbench is locked in release 2.0, so a better test waits for it to be unlocked (:doc:`design_review`, Findings of the gating plan's review).
+The mutants check draws its sample from the RTL, and the gating RTL brings mutants that the locked bench can't show. In release 3.0's record runs (signoff_rebuild_12 and signoff_rebuild_13, 26 of 30 and 19 of 20 control mutants caught, both at or above the bars of 26 and 14) three of them survive: a stuck hold path on ``u_regs.gain_high[18]`` (mutant 1), which behind its gate shows only when the register is read back after another write, the test enable inverted at ``u_correlate.u_gate_curve``'s SCE (mutant 9), which holds the gate open in func and changes power, not function, since every register keeps its load condition, and ``u_correlate.left_bin`` never reset (mutant 31), which the sequencer loads at every band start before use. Release 2.0's run of record had the same three. The testbench is locked in release 3.0 as in release 2.0, so a better test waits for it to be unlocked (:doc:`design_review`, Findings of the gating plan's review).
+
+Mutants in the enable logic survive the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more survivors come with release 3.0's sample. Mutant 3 holds ``start`` at 1 in ``add_b_next``, so the accumulator's bank B is read in cycles where no sum uses the data. No port shows it, and the bench passes. The macro pin traces of ``scripts/macro_trace_compare.sh`` do show it, in 11 of 12 runs (runs/macro_enables.rst), but that comparison is not part of sign-off's mutants check. Control mutant 103 inverts ``read_addr == 15`` in the compensator's ``row_release``, so the row buffer is released at every word but the 16th. At 8.0 ns clk_core reads a word faster than clk_rd writes one, so the reads stay ahead of the next row's writes without the 16-word lead, and the bench can't see the early release. Release 2.0's control survivor, mutant 109 at ``u_accumulate.u_req_sync``, was not drawn this time.
+
+The macro trace comparison is simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registered enables are shown to give release 2.0's macro accesses by comparing every macro input pin over the 12 bench runs with one seed, not by a proof. The gain write is compared against a patched release 2.0 that makes the same one-cycle move.
 
 Fault (d) cuts a chain link chosen by name
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -81,4 +81,4 @@ Each change for release 3.0 names its class here:
 - multiplier: the select gets its own flop behind ``u_gate_product`` (specification, Multiplier select);
 - reset clear: every macro enable comes from a reset-cleared flop, and each reset net gets a designed buffer tree (specification, Macro enables and Reset trees).
 
-The classes that pass keep their design. The run of record gives every class's slack again.
+The classes that pass keep their design. The run of record, signoff_rebuild_13, gives every class's slack before and after (runs/signoff_rebuild_13.rst, Classes before and after).
