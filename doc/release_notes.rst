@@ -3,6 +3,30 @@ Release notes
 
 A release of ``pdaf_top`` is the final database, GDS and hand-off views that ``make signoff`` builds from RTL at a named commit. Each release is named by the first commit that rebuilds to SIGNOFF PASS. Its run of record is the clean ``make signoff`` whose figures it carries, and that run may have built an earlier commit with the same build inputs. ``runs/table.rst`` lists every run.
 
+Release 3.0
+-----------
+
+Release 3.0 is the 125 MHz core grade, a full-layer revision built from RTL. clk_core runs at 8.0 ns with 0.24 ns of setup uncertainty in func and capture, and every crossing and asynchronous input is bounded at 7.5 ns. The function, the lane count, the outline, the cycle counts and the testbench (release 2.0's, locked) are unchanged. Power on the workload at 8.0 ns is **14.47 mW** against the limit of 17.4 mW.
+
+Release 2.0's routed block, timed at 8.0 ns on its own sign-off extraction, failed in two classes: the multiplier's operand select by 1 ps and the reset clear into ``u_acc_l_a`` A_REN by 19 ps (runs/speed_grade_paths.rst). The changes fix each at its cause:
+
+- Every macro enable pin is driven by a flop that the reset clears, loaded with the enable's next-cycle value, so every access keeps its cycle except the gain-table write, which comes one cycle later (:doc:`specification`, Macro enables; runs/macro_enables.rst).
+- The multiplier's select is a flop of its own behind ``u_gate_product``.
+- Each reset net gets a bisection buffer tree in the resize stage, in place of the placement's chains of ``sg13g2_buf_1`` (runs/reset_trees.rst).
+- The ECO puts a buffer beside a scan flop that drives a slew or capacitance miss (runs/signoff_rebuild_12.rst).
+
+The SRAM reads, the stream port and the read-add-write passed at 8.0 ns and keep their design, and no early macro clock is built.
+
+Release 3.0 stands at commit **2684a19**, the first commit that holds its run of record's ``runs/signoff.csv``. The run of record, **signoff_rebuild_13**, built commit 4a4fe3c, which has the same build inputs (``runs/signoff_rebuild_13.rst``): one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone with the lock folder beside it and an empty ``build/``, from 01:30 to 03:37 (127 minutes). Its sign-off run gave **SIGNOFF PASS** with 30 checks passed, and every own check passed. ``signoff run --release`` on the same build, with the checkout at 2684a19, gave **SIGNOFF PASS** with 31 (record 18 of 18) checks. The first record run, **signoff_rebuild_12** (commit f768d7b), failed one capacitance on a scan link (``runs/signoff_rebuild_12.rst``).
+
+To rebuild release 3.0, beside the present lock::
+
+    git clone REPOSITORY pdaf_top && cd pdaf_top
+    git checkout 2684a19
+    signoff lock
+    make signoff                    # with build/ empty
+    signoff run signoff/pdaf_top.toml --release --out build/signoff-release
+
 Release 2.0
 -----------
 

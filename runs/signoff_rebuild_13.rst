@@ -10,7 +10,10 @@ signoff_rebuild_13: run of record of release 3.0
     SIGNOFF PASS pdaf_top: 30 passed; not applicable: frozen, rebuilt, levels, record
     own checks exit 0, signoff run exit 0
 
-``runs/signoff.csv`` from this run was committed alone as 2684a19, which changes no build input, and ``signoff run --release`` ran on the same build with the checkout there (README).
+``runs/signoff.csv`` from this run was committed alone as 2684a19, which changes no build input. ``signoff run signoff/pdaf_top.toml --release`` then ran on the same build with the checkout there, from 03:34 to 03:50::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pdaf_top: 31 passed; not applicable: frozen, rebuilt, levels
 
 Sign-off figures
 ----------------
