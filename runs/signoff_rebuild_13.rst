@@ -22,7 +22,7 @@ Sign-off figures
 figure                                 signoff_rebuild_13                      release 2.0 (signoff_rebuild_11)
 =====================================  ======================================  ==================================
 clk_core period                        8.0 ns                                  8.474 ns
-setup, slow                            +0.110 func, +0.111 capture, +3.746 shift  +0.458 func and capture
+setup, slow (func, capture, shift)     +0.110, +0.111, +3.746 ns               +0.458 func and capture
 hold, fast                             +0.101 ns in every mode                 +0.109 func, +0.087 shift
 power on the workload                  14.470 mW                               14.125 mW
 clock-pin slew, typical                109.5 ps                                146 ps
