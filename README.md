@@ -68,7 +68,7 @@ CI runs `.ci/run`, which calls the test command:
 
     make test
 
-It runs the reference model's self-test, the unit cases of the change stage and of `scripts/clock_figures.py`, `signoff run --only lock,design,bench,coverage,mutants` at 8.0 ns, the OCC and four-state simulations, the flow through global placement and the spares stage with its guards, the floorplan and spares checks, and `signoff run --early` on the spares database. It took 432 s on a clean clone of 6e11ae7 with an empty HOME.
+It runs the reference model's self-test, the unit cases of the change stage and of `scripts/clock_figures.py`, `signoff run --only lock,design,bench,coverage,mutants` at 8.0 ns, the OCC and four-state simulations, the flow through global placement and the spares stage with its guards, the floorplan and spares checks, and `signoff run --early` on the spares database. It took 487 s on a clean clone of 3dbca31 with an empty HOME.
 
 ## Tools
 
