@@ -86,6 +86,8 @@ module pdaf_accumulate (
   logic        held_last;
   logic        released;
   logic        synced;
+  logic [1:0]  settle;
+  logic        settled;
   logic        take;
   logic        keep;
   logic        take_row;
@@ -224,7 +226,19 @@ module pdaf_accumulate (
     .q     (req_sync)
   );
 
-  assign take = req_sync & ~row_ack & ~req_pending;
+  // After our reset the enable and request synchronisers fill together, and
+  // either can resolve a cycle late. We take no request until three edges have
+  // passed, nor while an enable rise is pending, so that a request pending
+  // through the reset meets the enable that it was sent under.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      settle <= 2'd0;
+    else if (!settled)
+      settle <= settle + 2'd1;
+  end
+
+  assign settled = &settle;
+  assign take = req_sync & ~row_ack & ~req_pending & settled & ~(enable_sync & ~core_enable);
   assign keep = take & core_enable & (synced | row_req_first);
   assign take_row = keep & row_req_data;
 

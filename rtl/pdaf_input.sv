@@ -237,29 +237,33 @@ module pdaf_input (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_req <= 1'b0;
-      row_req_data <= 1'b0;
-      row_req_first <= 1'b0;
-      row_req_last <= 1'b0;
       close_pending <= 1'b1;
     end else begin
-      if (request_row) begin
+      if (request_row)
         row_req <= 1'b1;
-        row_req_data <= 1'b1;
-        row_req_first <= sticky;
-        row_req_last <= row_last;
-      end else if (row_req & ack_sync) begin
+      else if (row_req & ack_sync)
         row_req <= 1'b0;
-      end else if (close_pending & channel_idle) begin
+      else if (close_pending & channel_idle)
         row_req <= 1'b1;
-        row_req_data <= 1'b0;
-        row_req_first <= 1'b0;
-        row_req_last <= 1'b1;
-      end
 
       if (close_pending & channel_idle & ~request_row)
         close_pending <= 1'b0;
       else if ((drop_row & last_now) | (discard_row & row_last))
         close_pending <= 1'b1;
+    end
+  end
+
+  // The flags load only as row_req rises and have no reset, so that a reset
+  // here cannot change them while the core may still take the request.
+  always_ff @(posedge clk) begin
+    if (request_row) begin
+      row_req_data <= 1'b1;
+      row_req_first <= sticky;
+      row_req_last <= row_last;
+    end else if (close_pending & channel_idle) begin
+      row_req_data <= 1'b0;
+      row_req_first <= 1'b0;
+      row_req_last <= 1'b1;
     end
   end
 

@@ -89,9 +89,15 @@ module pdaf_regs (
   logic        gain_advance;
   logic        gain_load;
   logic        read_done;
+  logic        read_finish;
+  logic [15:0] crossed_value;
+  logic        config_fresh;
+  logic        config_load;
   logic        config_clock;
   logic        word_clock;
   logic        read_clock;
+  logic        crossed_clock;
+  logic        shape_clock;
 
   // port registers, only the write bits that a register holds
   always_ff @(posedge clk or negedge rst_n) begin
@@ -246,13 +252,33 @@ module pdaf_regs (
     end
   end
 
-  // Read data, loaded as an access starts and as a handshake ends. This gate and
-  // the next also open during reset, so that a simulator applies the clear.
+  // The crossed value waits in a register of its own, so that reg_rdata changes
+  // only at the edge that raises reg_ack.
   assign read_done = (state == RELEASE) & handshake_ack;
+  assign read_finish = (state == FINISH) & ~handshake_ack;
 
+  pdaf_clock_gate u_gate_crossed (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_se),
+    .clk_gated   (crossed_clock)
+  );
+
+  always_ff @(posedge crossed_clock) begin
+    if (read_done) begin
+      if (use_gain)
+        crossed_value <= 16'd0;
+      else if (use_core)
+        crossed_value <= core_field;
+      else
+        crossed_value <= rd_field;
+    end
+  end
+
+  // read data, gated open during reset so that a simulator applies the clear
   pdaf_clock_gate u_gate_read (
     .clk         (clk),
-    .enable      (start | read_done | ~rst_n),
+    .enable      (start | read_finish | ~rst_n),
     .test_enable (test_se),
     .clk_gated   (read_clock)
   );
@@ -263,18 +289,13 @@ module pdaf_regs (
     end else if (start) begin
       if (~(gain_commit | core_read | rd_read))
         reg_rdata <= read_value;
-    end else if (read_done) begin
-      if (use_gain)
-        reg_rdata <= 32'd0;
-      else if (use_core)
-        reg_rdata <= {16'd0, core_field};
-      else
-        reg_rdata <= {16'd0, rd_field};
+    end else if (read_finish) begin
+      reg_rdata <= {16'd0, crossed_value};
     end
   end
 
   // register writes
-  assign gain_advance = (state == FINISH) & use_gain & ~handshake_ack;
+  assign gain_advance = read_finish & use_gain;
 
   pdaf_clock_gate u_gate_config (
     .clk         (clk),
@@ -286,9 +307,6 @@ module pdaf_regs (
   always_ff @(posedge config_clock or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable <= 1'b0;
-      cfg_band_rows <= 8'd8;
-      cfg_frame_rows <= '0;
-      cfg_black_level <= '0;
       gain_next <= '0;
       gain_low <= '0;
       gain_high <= '0;
@@ -298,18 +316,6 @@ module pdaf_regs (
         case (addr_q)
           ADDR_CTRL: begin
             cfg_enable <= wdata_q[0];
-          end
-          ADDR_BAND_ROWS: begin
-            if (!cfg_enable)
-              cfg_band_rows <= wdata_q[7:0];
-          end
-          ADDR_FRAME_ROWS: begin
-            if (!cfg_enable)
-              cfg_frame_rows <= wdata_q[11:0];
-          end
-          ADDR_BLACK_LEVEL: begin
-            if (!cfg_enable)
-              cfg_black_level <= wdata_q[11:0];
           end
           ADDR_GAIN_INDEX: begin
             gain_next <= wdata_q[8:0];
@@ -335,6 +341,41 @@ module pdaf_regs (
       // next gain word once the core has written this one
       if (gain_advance)
         gain_next <= gain_next + 9'd1;
+    end
+  end
+
+  // The band and frame settings have no asynchronous clear, because the other
+  // domains may still be copying them when a register reset starts. They take
+  // their reset values at the first edge after the synchronised release, by
+  // which time the enable has been low for at least two cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      config_fresh <= 1'b0;
+    else
+      config_fresh <= 1'b1;
+  end
+
+  assign config_load = (rst_n & ~config_fresh) | (start & write_q & ~cfg_enable);
+
+  pdaf_clock_gate u_gate_shape (
+    .clk         (clk),
+    .enable      (config_load),
+    .test_enable (test_se),
+    .clk_gated   (shape_clock)
+  );
+
+  always_ff @(posedge shape_clock) begin
+    if (!config_fresh) begin
+      cfg_band_rows <= 8'd8;
+      cfg_frame_rows <= '0;
+      cfg_black_level <= '0;
+    end else if (config_load) begin
+      if (addr_q == ADDR_BAND_ROWS)
+        cfg_band_rows <= wdata_q[7:0];
+      if (addr_q == ADDR_FRAME_ROWS)
+        cfg_frame_rows <= wdata_q[11:0];
+      if (addr_q == ADDR_BLACK_LEVEL)
+        cfg_black_level <= wdata_q[11:0];
     end
   end
 
