@@ -12,20 +12,15 @@ SIGNOFF_SPEF_CHECKS := occ-timed-sim clock-report reset-clear
 include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
-include flow/change.mk
 
-.PHONY: help test ci model-test change-test bench occ-sim occ-netlist-sim occ-timed-sim reset-sim chain-sim early port-slack timing-classes signoff signoff-run own-checks clean
+.PHONY: help test ci model-test unit-test bench occ-sim occ-netlist-sim occ-timed-sim reset-sim chain-sim early port-slack timing-classes signoff signoff-run own-checks clean
 
 help:
-	@echo "make test           CI: model, change stage's scripts, bench and mutants, OCC and reset simulations, flow through global placement, early sign-off"
+	@echo "make test           CI: model, unit cases, bench and mutants, OCC and reset simulations, flow through global placement, early sign-off"
 	@echo "make bench          signoff run --only lock,design,bench,coverage,mutants"
 	@echo "make flow-place     synthesis to detailed placement (build/flow)"
 	@echo "make finish         clock trees, routing, fill and GDS; make views for the hand-off views"
 	@echo "make signoff        everything from RTL to GDS and views, then signoff and the project's own checks"
-	@echo "make eco CHANGE_PATCHES='a.patch ...' CHANGE_NAME=name"
-	@echo "                    a metal-only change on the final database of build/flow, into build/name"
-	@echo "make change-signoff CHANGE_PATCHES=... CHANGE_NAME=name CHANGE_CONFIG=signoff/....toml"
-	@echo "                    the change's bench, views, sign-off run, own checks and changed paths' timing"
 
 # function
 model-test:
@@ -61,12 +56,12 @@ chain-sim:
 early: $(FLOW_BUILD)/5_1_spares.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_1_spares.odb --out build/signoff-early
 
-# the change stage's scripts on small made-up cases
-change-test:
-	python3 -m unittest tests.test_change tests.test_clock_figures
+# the clock figures' cross-check on small made-up cases
+unit-test:
+	python3 -m unittest tests.test_clock_figures
 
 # the test command of CI
-test ci: model-test change-test bench occ-sim reset-sim flow-ci early
+test ci: model-test unit-test bench occ-sim reset-sim flow-ci early
 
 # sign-off of the whole design from a clean build
 OWN_CHECKS := occ-sim occ-netlist-sim occ-timed-sim reset-sim flow-check-floorplan flow-check-spares clock-report reset-clear chain-sim views-check port-slack

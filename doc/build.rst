@@ -23,8 +23,6 @@ Make targets
      - the project's own checks, also one by one: ``occ-sim``, ``occ-netlist-sim``, ``occ-timed-sim``, ``reset-sim``, ``chain-sim``, ``clock-report``, ``reset-clear``, ``flow-check-floorplan``, ``flow-check-spares``, ``views-check``, ``port-slack``; the clock report, reset clear arcs and OCC timed simulation read sign-off's SPEF in ``build/signoff/parasitics``
    * - ``make signoff``
      - a clean build to GDS and views, then ``signoff run`` beside the own checks, and the checks that read sign-off's extraction after it; fails if any fails. ``SIGNOFF_FLAGS=--record`` writes runs/signoff.csv
-   * - ``make eco``, ``make change-signoff``
-     - a metal-only change on the final database, given by ``CHANGE_PATCHES`` and ``CHANGE_NAME``
    * - ``make timing-classes``
      - the paths near a setup or hold miss in every mode, grouped by launch and capture unit, on the final database and sign-off's extraction, into ``build/timing-classes``
    * - ``make flow-image IMAGE_STAGE=routed``
