@@ -66,7 +66,7 @@ Findings of the first review
      - Skew and insertion are measured over the sinks behind each OCC by the project's own script.
      - ``make clock-report``, seen to fail once on a bad input
    * - R11
-     - At 16 lanes a band takes 2,211 cycles against one PD row every 2,014 cycles, so one-row bands fall behind.
+     - At 16 lanes a band takes 2,328 cycles against one PD row every 2,014 cycles, so one-row bands fall behind.
      - minor
      - At 16 lanes ``BAND_ROWS`` must be at least 2. The design has 32 lanes.
      - none at 32 lanes; stated in the specification

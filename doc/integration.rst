@@ -167,7 +167,7 @@ scan_clk    shift          ``u_correlate.g_lane[15].u_lane.snapshot[19]$_DFFE_PN
 Resets
 ------
 
-Each domain has an active-low reset of its own (``rst_core_n``, ``rst_rd_n``, ``rst_reg_n``). The block takes each one through a two-flop synchroniser on the domain's clock at assertion as well as release, so the top may assert and release a reset at any time without a synchroniser in front. Each reset must be held low for at least 320 ns (16 clk_reg cycles), and the clocks keep running during it. A domain accepts no transfer from the third rising edge of its clock after its reset falls. After the release it accepts a register access, a pixel row or a stream word once the synchroniser's two cycles have passed. One domain may be reset alone, with the effects given in :doc:`specification`.
+Each domain has an active-low reset of its own (``rst_core_n``, ``rst_rd_n``, ``rst_reg_n``). The block takes each one through a two-flop synchroniser on the domain's clock at assertion as well as release, so the top may assert and release a reset at any time without a synchroniser in front. Each reset must be held low for at least 320 ns (16 clk_reg cycles), and the clocks keep running during it. A domain accepts no transfer from the third rising edge of its clock after its reset falls, and each port samples its inputs again from the third rising edge of its clock after its reset rises. After ``rst_rd_n`` the input uses PD rows once its close request has completed, about 16 clk_rd cycles after the release when the core is idle. A PD row that starts earlier is dropped and counted, and its frame-start flag is kept. One domain may be reset alone, with the effects given in :doc:`specification`.
 
 In ``test_mode`` the synchronisers are bypassed and each reset pin reaches its flops directly. The tester then changes a reset only while scan_clk is stopped.
 

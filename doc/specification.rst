@@ -53,18 +53,18 @@ pix_tag  row
 11       PD row that starts a PD frame
 =======  ==========================================
 
-Only a PD row with exactly 1,024 beats is used. A shorter or longer one is discarded and counted in ``ROWS_DISCARDED``. From release 1.2 on, ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` stop at 65,535 rather than wrap. A PD row comes at most once in two readout rows of 1,024 beats at 120 MHz, so about 58,600 PD rows a second can reach the input, and 1.1 s of sustained backpressure would take a wrapping ``ROWS_DROPPED`` past 65,535 to a count that reads as a few drops. Releases 1.0 and 1.1 wrap. The input stops writing the row buffer after the 1,024th beat, so a long row never wraps.
+Only a PD row with exactly 1,024 beats is used. A shorter or longer one is discarded and counted in ``ROWS_DISCARDED``. From release 1.2 on, ``ROWS_DROPPED`` and ``ROWS_DISCARDED`` stop at 65,535 rather than wrap. A PD row comes at most once in two readout rows of 1,024 beats at 120 MHz, so about 58,600 PD rows a second can reach the input, and 1.1 s of sustained backpressure would take a wrapping ``ROWS_DROPPED`` past 65,535 to a count that reads as a few drops. Releases 1.0 and 1.1 wrap. The input stops writing the row buffer after the 1,024th beat, so a long row never wraps. The spacing applies to PD rows of 1,024 beats. Rows of other lengths may come at any spacing.
 
-The row buffer holds one row. After a row ends with 1,024 beats the input raises a row request to clk_core. The core takes it, reads the row at one word every two cycles and releases the row buffer once it has read the first 16 words. From then on reading stays ahead of writing, because both run at two cycles per word and clk_core, at 8.0 ns, is faster than clk_rd, so the lead of 32 clk_rd cycles only grows over a row. A PD row whose first beat arrives while the previous request has not completed is dropped whole and counted in ``ROWS_DROPPED``, so a row that waits for the core is never overwritten.
+The row buffer holds one row. After a row ends with 1,024 beats the input raises a row request to clk_core. The core takes it, reads the row at one word every two cycles and releases the row buffer once it has read the first 16 words, so the next row's first write comes at least 16 words behind the reads. Both sides then move at two cycles per word. At 8.0 ns clk_core is the faster clock, and the lead grows over a row. At the requirements' 118 MHz (8.474 ns) clk_core is the slower clock, and over the 512 words of a row the writes gain about 8.5 words (512 x 2 x 0.141 ns against 16.9 ns a word), which leaves about 7 words of the 16. A PD row whose first beat arrives while the previous request has not completed is dropped whole and counted in ``ROWS_DROPPED``, so a row that waits for the core is never overwritten.
 
 Frames
 ~~~~~~
 
-A PD frame starts at a row tagged 11. From that row on, the input counts the PD rows of the frame, dropped and discarded rows included. The row whose count equals ``FRAME_ROWS`` is the frame's last row and carries the last-row flag in its request. With ``FRAME_ROWS`` at 0 no row is flagged. Rows beyond ``FRAME_ROWS`` are ordinary rows.
+A PD frame starts at a row tagged 11. From that row on, the input counts the PD rows of the frame, dropped and discarded rows included. The row whose count equals ``FRAME_ROWS`` is the frame's last row and carries the last-row flag in its request. With ``FRAME_ROWS`` at 0 no row is flagged. Rows beyond ``FRAME_ROWS`` are ordinary rows of the same PD frame, and their bands go on with its frame number and band numbers.
 
 A frame start is held in a sticky flag from the first beat of the frame-start row, whatever then happens to that row, and travels with the next request. The core closes any open band before it adds the row of that request, so a lost frame-start row cannot merge two frames into one band.
 
-When the frame's last row is dropped or discarded, the input still owes the core the end of the frame. It then sends a close request that carries no row, held until the handshake is free, and the core closes the open band without adding a row. A close request never carries the frame-start flag, which stays pending for the next row's request. Without it the last band of the last PD frame would wait for the next image frame.
+When the frame's last row is dropped or discarded, the input still owes the core the end of the frame. It then sends a close request that carries no row, held until the handshake is free, and the core closes the open band without adding a row. A close request that finds no open band does nothing, so that frame has no band marked as its end. A close request never carries the frame-start flag, which stays pending for the next row's request. Without it the last band of the last PD frame would wait for the next image frame.
 
 Bands
 ~~~~~
@@ -109,7 +109,7 @@ For each band the stream sends a header word, then the 272 curve-memory words in
 bits     field
 =======  =================================================
 [7:0]    rows in the band
-[15:8]   band number within the PD frame
+[15:8]   band number within the PD frame, modulo 256
 [23:16]  PD frame number, modulo 256
 [24]     the band ends its PD frame
 [31:25]  zero
@@ -118,9 +118,9 @@ bits     field
 Enable and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The configuration registers (``BAND_ROWS``, ``FRAME_ROWS``, ``BLACK_LEVEL``) and the gain table are written only while ``CTRL.enable`` is low. Each functional domain copies the configuration when its synchronised enable rises, so the registers are stable whenever they are read across the clock boundary.
+The configuration registers (``BAND_ROWS``, ``FRAME_ROWS``, ``BLACK_LEVEL``) and the gain table are written only while ``CTRL.enable`` is low. Each functional domain copies the configuration when its synchronised enable rises, so the registers are stable whenever they are read across the clock boundary. A register reset clears the enable at once, but these three registers take their reset values only at the first clk_reg edge after the reset's synchronised release, so a domain that is copying them as the reset starts still copies one whole configuration.
 
-When the enable rises, the input waits for a frame-start row, and the core clears its band state and also waits for a request that carries the frame-start flag. When the enable falls, a row that the input is writing is finished and requested, and the core finishes the row it has started. A request that reaches the core while its enable is low is acknowledged and discarded. Closed bands are still correlated and streamed. An open band is never streamed and is cleared at the next enable.
+When the enable rises, the input waits for a frame-start row, and the core clears its band state and also waits for a request that carries the frame-start flag. When the enable falls, a row that the input is writing is finished and requested, and the core finishes the row it has started. A row that the core took before the enable fell, and that waits for a free bank, is accumulated into its band when the bank frees, and the core's rise waits for it. A close request owed when the enable falls is still sent, and it closes the open band only if it reaches the core before the core sees the fall. A frame-start row that the input is writing when the enable rises keeps the configuration it started with and its frame-start flag, so the core can take it as the first row of the new enable period. A request that reaches the core while its enable is low is acknowledged and discarded. Closed bands are still correlated and streamed. An open band is never streamed and is cleared at the next enable.
 
 A gain-table write goes to the core, which performs it only while its own synchronised enable is low and no row is in progress. The write can therefore never meet a row that is being compensated, even when the enable falls just as a row starts.
 
@@ -135,14 +135,14 @@ Throughput and latency
 ======================  ===========  ================================================
 figure                  limit        measured between
 ======================  ===========  ================================================
-row_cycles              1,030        the core taking a row request and the row's last accumulator write
+row_cycles              1,030        the core taking a row request and the row's last accumulator write, without backpressure; a wait for a free bank counts
 band_cycles             1,300        the correlator taking a band and its last curve-memory write
 band_latency_cycles     2,800        the last beat of a band's last row at the port and the transfer with ``crv_last``, without backpressure
 ======================  ===========  ================================================
 
 All three are counted in clk_core cycles. A row takes 1,024 cycles at two cycles a word plus the pipeline fill. A band takes 31 cycles of delay-line fill, 1,024 cycles of bins and a 34-cycle drain, about 1,090. The latency adds the row request's crossing (about 5 cycles), the last row (about 1,030), the band (about 1,090) and 273 stream transfers, about 2,400 cycles. The row and band cycle counts of the last row and band are readable in ``ROW_CYCLES`` and ``BAND_CYCLES``.
 
-At the densest PD spacing (one PD row in every two readout rows) a PD row arrives every 2,048 clk_rd cycles or more, which is about 2,133 clk_core cycles. With ``BAND_ROWS`` at 1 a band must then be correlated and streamed within that time, and 1,090 plus 273 cycles is. With 16 lanes each window runs twice, a band then takes about 2,210 cycles, and ``BAND_ROWS`` must be at least 2. The design keeps 32 lanes.
+At the densest PD spacing (one PD row in every two readout rows) a PD row arrives every 2,048 clk_rd cycles or more, which is about 2,133 clk_core cycles. With ``BAND_ROWS`` at 1 a band must then be correlated and streamed within that time, and 1,090 plus 273 cycles is. With 16 lanes each window runs in two passes of 128 bins, and each pass fills the delay line again, so a band takes 16 passes of 144 cycles plus the drain, 2,328 cycles. ``BAND_ROWS`` must then be at least 2, since 2,328 plus 273 cycles fit in two PD rows at the densest spacing. The design keeps 32 lanes.
 
 Clocks, modes and resets
 ------------------------
@@ -179,9 +179,9 @@ Each domain has its own active-low reset port. Each reset is taken through a two
 
 A reset of one domain alone does this:
 
-- ``rst_rd_n``: the row being written is lost. The input waits for the handshake to be free, sends a close request so that the core closes its open band, and then waits for a frame-start row. Its counters clear.
-- ``rst_core_n``: the open band, the band being correlated and the band being streamed are lost, and the stream ends after the transfer in progress (``crv_valid`` falls). A row request that is pending when the reset ends is taken as a new one, and the core waits for a request with the frame-start flag. A pending gain write is performed after the reset, and a pending status read returns the snapshot taken before it, because the snapshot registers have no functional reset. The gain table keeps its contents.
-- ``rst_reg_n``: all registers return to their reset values, which clears the enable. The other domains see the enable fall and behave as after a write of 0 (finish the row in flight, stop taking rows). A register access that was pending is not acknowledged. The gain index and word held for the core have no reset, so a gain write that the core has already taken completes with its own index and word.
+- ``rst_rd_n``: the row being written is lost. A row request still pending when the reset is asserted is either taken, and its row accumulated, or lost. The rest of a row that goes on past the release is taken as a new row. The input waits for the handshake to be free, sends a close request so that the core closes its open band, and then waits for a frame-start row. Its counters clear. The request's flags have no reset, so they hold while the core may still take the request.
+- ``rst_core_n``: the open band, the band being correlated and the band being streamed are lost, and the stream ends after the transfer in progress (``crv_valid`` falls). A row request that is pending when the reset ends is taken as a new one, and the core waits for a request with the frame-start flag. The core takes no request until three clk_core edges after the release, when its enable synchroniser has filled, and none while its enable's rise is pending. A pending gain write is performed after the reset, and a pending status read returns the snapshot taken before it, because the snapshot registers have no functional reset. The gain table keeps its contents.
+- ``rst_reg_n``: all registers return to their reset values, which clears the enable. ``BAND_ROWS``, ``FRAME_ROWS`` and ``BLACK_LEVEL`` take theirs at the first clk_reg edge after the synchronised release (Enable and configuration). The other domains see the enable fall and behave as after a write of 0 (finish the row in flight, stop taking rows). A register access that was pending is not acknowledged. The gain index and word held for the core have no reset, so a gain write that the core has already taken completes with its own index and word.
 
 No port accepts a transfer while the logic behind it is in reset. Because the assertion passes the synchroniser, this holds from the third rising edge of the domain's clock after its reset port falls: ``reg_ack`` then stays low, ``crv_valid`` stays low, and pixel rows are ignored.
 
@@ -354,6 +354,8 @@ The spare flop is a scan flop but is left out of the chains, with its clock, dat
 
 Changes on the final database
 -----------------------------
+
+The change stage below stays in the tree but is not part of the build or of CI, because release 3.1 is a new layout from RTL. Its scripts are ``flow/change.mk``, ``flow/eco_change.tcl``, ``flow/eco_route.tcl``, ``flow/eco_wires.tcl``, ``flow/change_route.sh``, ``flow/change_image.tcl``, ``flow/settings/change.tcl``, ``scripts/eco_*.py``, ``scripts/change_timing.*`` and their unit cases in ``tests/test_change.py``. They run at commit 6d66602 (release 3.0's tree, whose Makefile includes ``flow/change.mk``), and release 1.3 used them at dab399b.
 
 A metal-only change is made on the final database of ``build/flow`` as ``make`` builds it, and that database stays untouched. The change is given as a set of patches to ``rtl/``, ``tb/`` and ``design.json``, applied with ``patch -p1`` from the project's root (``CHANGE_PATCHES``), and a name (``CHANGE_NAME``). ``make eco CHANGE_PATCHES=... CHANGE_NAME=NAME`` applies the patches to a copy under ``build/NAME/src``, synthesises the patched RTL with the flow's own synthesis script and settings, and builds the change into ``build/NAME`` in five steps:
 

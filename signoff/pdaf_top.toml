@@ -77,7 +77,7 @@ reason = "levels and four-phase handshake signals, each driven from a flop and t
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cfg_band_rows", "u_regs.cfg_frame_rows", "u_regs.cfg_black_level"]
-reason = "configuration changes only while cfg_enable is low, and each domain copies it when its synchronised enable rises"
+reason = "configuration changes only while cfg_enable is low. A write needs the enable low, and rst_reg_n clears the enable at once but loads these registers only at the first clk_reg edge after its synchronised release, at least 320 ns later. Each domain copies them when its synchronised enable rises, within three of its own cycles"
 
 [[crossing]]
 scheme = "qualified"
@@ -92,7 +92,7 @@ reason = "snapshot registers are held while their acknowledge is high, and read 
 [[crossing]]
 scheme = "qualified"
 from = ["u_input.row_req_data", "u_input.row_req_first", "u_input.row_req_last"]
-reason = "row flags are held while row_req is high, and latched only when the core takes the synchronised request"
+reason = "row flags load only as row_req rises and have no reset, so they hold while row_req is high and after rst_rd_n clears row_req, until the next request. The core latches them only when it takes the synchronised request"
 
 [[inserted]]
 hold = { test_se = 0 }
