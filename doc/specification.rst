@@ -288,9 +288,11 @@ gate                                 clock     enable                           
 ``u_snap_core.g_gated.u_gate_data``  clk_core  ``capture``                                       core status snapshot                                                                                       64
 ``u_accumulate.u_gate_band``         clk_core  ``enable_rise | execute | close_band | present``  band length, open-band counts, closed and presented band records                                           83
 ``u_accumulate.u_gate_count``        clk_core  ``take_row | core_busy | row_done``               row cycle counter, ``ROW_CYCLES``, ``ROWS_ACCEPTED``                                                       48
-``u_regs.u_gate_config``             clk_reg   a register write, or the gain index's increment   configuration, gain index, gain words, refused flag                                                        91
+``u_regs.u_gate_config``             clk_reg   a register write, or the gain index's increment   enable, gain index, gain words, refused flag                                                               59
+``u_regs.u_gate_shape``              clk_reg   a configuration write, or the end of a reset      ``BAND_ROWS``, ``FRAME_ROWS``, ``BLACK_LEVEL``                                                             32
 ``u_regs.u_gate_word``               clk_reg   the gain write's request                          gain index and word held for the core                                                                      57
-``u_regs.u_gate_read``               clk_reg   an access's start, or its handshake's end         ``reg_rdata``                                                                                              32
+``u_regs.u_gate_crossed``            clk_reg   a handshake's end                                 the crossed read value                                                                                     16
+``u_regs.u_gate_read``               clk_reg   a start, or a crossing access's acknowledge       ``reg_rdata``                                                                                              32
 ===================================  ========  ================================================  =========================================================================================================  =====
 
 The accumulator's two word-register gates (``u_gate_left`` and ``u_gate_right``) keep their place and open on ``comp_valid`` instead of the pipeline enable, since those registers load on one cycle of two.
