@@ -60,7 +60,8 @@ $(BACKEND_BUILD)/11_eco.odb: $(BACKEND_BUILD)/hash/eco
 	$(call backend_stage,eco,$(BACKEND_BUILD)/10_route.odb,PDAF_ECO_STEP=extract,_extract)
 	$(call backend_stage,eco,$(BACKEND_BUILD)/10_route.odb,PDAF_MODE=shift PDAF_OUT_NAME=10_1_shift.odb,_shift)
 	$(call backend_stage,eco,$(BACKEND_BUILD)/10_1_shift.odb,PDAF_MODE=capture PDAF_OUT_NAME=10_2_capture.odb,_capture)
-	$(call backend_stage,eco,$(BACKEND_BUILD)/10_2_capture.odb)
+	$(call backend_stage,eco,$(BACKEND_BUILD)/10_2_capture.odb,PDAF_OUT_NAME=10_3_func.odb,_func)
+	$(call backend_stage,eco,$(BACKEND_BUILD)/10_3_func.odb,PDAF_ECO_STEP=electrical PDAF_SPEF_NAME=10_3_func,_electrical)
 
 $(BACKEND_BUILD)/hash/finish: $(BACKEND_BUILD)/11_eco.odb
 $(BACKEND_BUILD)/6_final.odb: $(BACKEND_BUILD)/hash/finish

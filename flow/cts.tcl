@@ -114,8 +114,10 @@ proc group_span {group} {
 # rest: the reset synchroniser's two flops sat in a group with six register-port
 # flops 1,200 um away, and their clock slew missed 150 ps at the typical corner.
 # A register group wider than the span is halved until each is within it. This is
-# done in clk_rd and clk_reg: on clk_core it raised the estimated insertion by
-# 16 ps, where the routed tree has 57 ps to the 2.7 ns limit and no slew miss.
+# done in clk_rd, clk_reg and behind clk_core's gates, whose registers can lie
+# anywhere on the die: a flop of u_accumulate.held_index 850 um from the rest of
+# its group read 155 ps at the typical corner. On clk_core's free-running regions
+# it raised the estimated insertion by 16 ps and no leaf there missed.
 set compact_heads {}
 proc compact_groups {groups span} {
   set result {}
@@ -453,6 +455,7 @@ dict for {code loads} $tap_loads {
         place_at $inst $tap_x $tap_y
         move_load $iterm $tap_net
         lappend builder_nets [[$inst findITerm GCLK] getNet]
+        lappend compact_heads [[[$inst findITerm GCLK] getNet] getName]
         lappend branch_heads [list $inst CLK]
         incr tap_fanout
       }

@@ -32,8 +32,9 @@ proc write_corner_spefs {prefix} {
 
 # Extraction drops the router's patches and leaves wires the router can't read
 # again, so the input is extracted in a session of its own that writes only SPEF.
-set spef_prefix $output_dir/10_route
-if {[stage_env PDAF_ECO_STEP repair] eq "extract"} {
+set step [stage_env PDAF_ECO_STEP repair]
+set spef_prefix $output_dir/[stage_env PDAF_SPEF_NAME 10_route]
+if {$step eq "extract"} {
   write_corner_spefs $spef_prefix
   exit
 }
@@ -134,7 +135,7 @@ foreach net [$block getNets] {
 # 317 fF after the reroute, over its own 300 fF limit, whatever the margin, since
 # the new half-net is estimated before it is routed. Its buffers start at buf_2.
 global_route -start_incremental
-if {$mode eq "func"} {
+if {$mode eq "func" && $step eq "repair"} {
   set_dont_use sg13g2_buf_1
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
   unset_dont_use sg13g2_buf_1
@@ -277,14 +278,22 @@ proc repair_reset_clear {margin} {
 }
 
 # Buffer removal crashed here (signal 11 in UnbufferMove), so it is left out.
-if {$mode eq "func"} {
+# The electrical step runs on the func session's routed result. A hold buffer
+# that joins a long net has it routed again, and in the first build of release
+# 3.1 that took u_regs.reg_rdata[10]'s scan link from 237 to 337 fF, after every
+# repair. This step fixes such drivers alone and routes their nets again.
+if {$step eq "electrical"} {
   upsize_electrical_drivers
-  repair_reset_clear $eco_reset_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+} else {
+  if {$mode eq "func"} {
+    upsize_electrical_drivers
+    repair_reset_clear $eco_reset_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+      -skip_pin_swap -skip_buffer_removal -verbose
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
     -skip_pin_swap -skip_buffer_removal -verbose
 }
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
-  -skip_pin_swap -skip_buffer_removal -verbose
 report_corners repaired
 
 # Legalise only new and resized cells
@@ -498,15 +507,16 @@ if {$mode ne "func"} {
   write_db $output_dir/$output_name
   exit
 }
-write_db $output_dir/11_eco_unreported.odb
+set output_root [file rootname $output_name]
+write_db $output_dir/${output_root}_unreported.odb
 
 # Timing on the rerouted block's own extraction
 rename_clashing_nets
-write_corner_spefs $output_dir/11_eco
-read_spef -corner slow $output_dir/11_eco_slow.spef
-read_spef -corner fast $output_dir/11_eco_fast.spef
+write_corner_spefs $output_dir/$output_root
+read_spef -corner slow $output_dir/${output_root}_slow.spef
+read_spef -corner fast $output_dir/${output_root}_fast.spef
 report_corners after
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators
 puts "eco: [llength $changed_cells] changed cells ([dict get $counts new] new, [dict get $counts resized] resized, [dict get $counts moved] moved)"
-file rename -force $output_dir/11_eco_unreported.odb $output_dir/11_eco.odb
+file rename -force $output_dir/${output_root}_unreported.odb $output_dir/$output_name
