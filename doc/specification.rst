@@ -301,7 +301,7 @@ The stream's output register is the one exception to "load rarely". ``crv_ready`
 
 Some registers stay on the free-running clock. The input unit's port registers, its beat, row and frame state and its handshake flops must see every cycle, since their enable would have to be known a cycle before the event that loads them: gated, beat 0 of every PD row would be lost, and a missed release would drop every second row. The whole input unit therefore stays as it is, and clk_rd gets no new gate (its latest pin was at 2.503 ns, and a gate level costs about 0.24 ns). Every synchroniser stays free. The correlator's lane snapshots load and shift on 33 cycles of 128 and already sit behind the lane-group gates, which are open about 13% of the workload, so a second level there would save under 0.4 mW on branches that already spend 0.95 ns of their 1.0 ns. The macro enables are already set only on access cycles (the accumulator banks about 12% of the workload, the gain table on compensation reads and register-port writes, the curve memory 6%), so they are left as they are.
 
-On clk_core each new gate sits at the regional tap nearest its registers, in place of the tap-level buffer, with the same three fanout-8 levels below it as every other branch, and branch means are then padded to the latest as before. A tap drives eight branches at most, so a gate that would make a ninth moves to the nearest tap with room. On clk_reg each gate sits beside the head buffer, in its place, with three levels of its own. The bottom leaf level is ``sg13g2_buf_4`` and the two above it ``sg13g2_buf_8``, in place of ``sg13g2_buf_8`` and ``sg13g2_buf_16``: eight flops and their wires load a bottom buffer with about 50 fF, where ``sg13g2_buf_4`` gives a 70 ps edge at the typical corner against the 150 ps limit. The insertion budget is unchanged: 2.7 ns on clk_core and clk_rd in func and capture, and 0.6 ns of skew within each domain.
+On clk_core each new gate sits at the regional tap nearest its registers, in place of the tap-level buffer, with the same three fanout-8 levels below it as every other branch, and branch means are then padded to the latest as before. A tap drives eight branches at most, so a gate that would make a ninth moves to the nearest tap with room. On clk_reg each gate sits beside the head buffer, in its place, with three levels of its own. The bottom leaf level is ``sg13g2_buf_4`` and the two above it ``sg13g2_buf_8``, in place of ``sg13g2_buf_8`` and ``sg13g2_buf_16``: eight flops and their wires load a bottom buffer with about 50 fF, where ``sg13g2_buf_4`` gives a 70 ps edge at the typical corner against the 150 ps limit. A bottom group behind a gate, or anywhere on clk_rd and clk_reg, that spans more than 400 um is halved until it fits, because a gate's registers can lie anywhere on the die. The insertion budget is unchanged: 2.7 ns on clk_core and clk_rd in func and capture, and 0.6 ns of skew within each domain.
 
 Port budgets
 ------------
@@ -421,4 +421,4 @@ Two RTL changes came after the freeze, each with its report in ``runs/``. The ac
 Repair margins
 --------------
 
-The flow repairs against larger margins than sign-off judges, because each later stage moves the figures. Placement and the clock-tree stage repair setup to 0 ns on placement parasitics, which read about 0.6 ns pessimistic against routing. Hold is repaired with 0.1 ns of margin at the clock-tree stage (0.6 ns of setup guard), in shift mode and at global route (0.1 ns of setup guard), and each SRAM input pin that misses hold gets its own delay cell only where 1.0 ns of setup remains. Global route repairs slew and capacitance with margins of 30% and 40%, since its parasitics read long nets up to a third short. The ECO on the routed block then repairs on extracted parasitics at both corners, with the margins given in ``flow/settings/eco.tcl``, and touches no clock cell. A slew or capacitance miss that its ``repair_design`` leaves is fixed at the driver: a buffer or inverter takes the cell four times as strong, and a scan flop gets a ``sg13g2_buf_4`` beside it that takes over its net, since a resized flop would put its clock net among the nets to reroute (runs/signoff_rebuild_12.rst). It repairs hold in shift and in capture first, one session each because one session reads one mode's SDC, and then setup, hold and slew in func, with setup guarded in each session. The func session first repairs the reset clear paths of the Resets section alone, with the flops' clear arcs timed and 0.2 ns of margin; the timer leaves clear arcs out otherwise, and no other stage sees those paths (``runs/reset_clear_repair.rst``). The test-mode hold paths that func does not time are scan paths and the paths that func bounds as crossings by ``set_max_delay``, whose 7.5 ns bound leaves room for hold delay. The thread count is fixed at 4 up to detailed placement and 8 after it, so a rebuild repeats.
+The flow repairs against larger margins than sign-off judges, because each later stage moves the figures. Placement and the clock-tree stage repair setup to 0 ns on placement parasitics, which read about 0.6 ns pessimistic against routing. Hold is repaired with 0.1 ns of margin at the clock-tree stage (0.6 ns of setup guard), in shift mode and at global route (0.1 ns of setup guard), and each SRAM input pin that misses hold gets its own delay cell only where 1.0 ns of setup remains. Global route repairs slew and capacitance with margins of 30% and 40%, since its parasitics read long nets up to a third short. The ECO on the routed block then repairs on extracted parasitics at both corners, with the margins given in ``flow/settings/eco.tcl``, and touches no clock cell. A slew or capacitance miss that its ``repair_design`` leaves is fixed at the driver: a buffer or inverter takes the cell four times as strong, and a scan flop gets a ``sg13g2_buf_4`` beside it that takes over its net, since a resized flop would put its clock net among the nets to reroute (runs/signoff_rebuild_12.rst). It repairs hold in shift and in capture first, one session each because one session reads one mode's SDC, and then setup, hold and slew in func, with setup guarded in each session. A last step applies the driver fix alone to the misses that the func session's rerouted result shows, since a hold buffer that joins a long net has the net routed again after every repair. The func session first repairs the reset clear paths of the Resets section alone, with the flops' clear arcs timed and 0.2 ns of margin; the timer leaves clear arcs out otherwise, and no other stage sees those paths (``runs/reset_clear_repair.rst``). The test-mode hold paths that func does not time are scan paths and the paths that func bounds as crossings by ``set_max_delay``, whose 7.5 ns bound leaves room for hold delay. The thread count is fixed at 4 up to detailed placement and 8 after it, so a rebuild repeats.
