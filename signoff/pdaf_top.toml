@@ -143,3 +143,15 @@ fails = "bench:run/test=saturate"
 [[fault]]
 patch = "tests/faults/band_gates_late.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/compensate_release_first_word.patch"
+fails = "bench:run/test=backpressure,core_period_ns=8.0,8.474"
+
+[[fault]]
+patch = "tests/faults/regs_rdata_before_ack.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/accumulate_take_before_enable.patch"
+fails = "bench:run/test=resets_rows,core_period_ns=8.0,8.474"

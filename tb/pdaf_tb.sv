@@ -38,7 +38,10 @@ module pdaf_tb;
   localparam int GAINS_FULL_SCALE = 1;
 
   // clocks and resets
-  real core_period = 8.474;
+  real given_period = 8.474;
+  real core_period;
+  real core_periods[$];
+  string figure_suffix = "";
   logic clk_core = 0;
   logic clk_rd = 0;
   logic clk_reg = 0;
@@ -97,8 +100,29 @@ module pdaf_tb;
     .test_occ_rd   (test_occ_rd)
   );
 
+  // +core_period_ns=P1,P2 runs the test once at each clk_core period and
+  // overrides +period_ns, which sign-off appends to every run
+  function automatic void read_core_periods();
+    string text;
+    int from;
+    void'($value$plusargs("period_ns=%f", given_period));
+    core_periods.delete();
+    if ($value$plusargs("core_period_ns=%s", text)) begin
+      from = 0;
+      for (int i = 0; i <= text.len(); i++) begin
+        if (i == text.len() || text[i] == ",") begin
+          core_periods.push_back(text.substr(from, i - 1).atoreal());
+          from = i + 1;
+        end
+      end
+    end
+    if (core_periods.size() == 0)
+      core_periods.push_back(given_period);
+  endfunction
+
   initial begin
-    void'($value$plusargs("period_ns=%f", core_period));
+    read_core_periods();
+    core_period = core_periods[0];
     #1.7;
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
@@ -139,6 +163,7 @@ module pdaf_tb;
 
   // run state
   string test_name = "workload";
+  string label = "workload";
   int errors = 0;
   Random random;
   Random ready_random;
@@ -147,11 +172,11 @@ module pdaf_tb;
   function automatic void fail(string message);
     errors++;
     if (errors <= 60)
-      $display("BENCH FAIL %0.1f ns [%s] %s", $realtime, test_name, message);
+      $display("BENCH FAIL %0.1f ns [%s] %s", $realtime, label, message);
   endfunction
 
   function automatic void note(string message);
-    $display("%0.1f ns [%s] %s", $realtime, test_name, message);
+    $display("%0.1f ns [%s] %s", $realtime, label, message);
   endfunction
 
   task automatic wait_core(int cycles);
@@ -177,6 +202,10 @@ module pdaf_tb;
   // watchdog
   real watchdog_ns = 6.0e6;
 
+  function automatic void set_watchdog(real span_ns);
+    watchdog_ns = $realtime + span_ns;
+  endfunction
+
   initial begin
     #1000;
     while ($realtime < watchdog_ns)
@@ -189,6 +218,9 @@ module pdaf_tb;
   // Inputs change one nanosecond after the clock edge. The design's clocks pass
   // through its clock muxes, so a change on the edge itself could race them.
   localparam real DRIVE = 1.0;
+
+  // shortest reset pulse on any reset port
+  localparam real RESET_MIN = 320.0;
 
   // ---------------------------------------------------------------------
   // register port
@@ -355,6 +387,35 @@ module pdaf_tb;
     end
     req_before = reg_req;
     ack_before = reg_ack;
+  end
+
+  // Read data may change only at the edge that raises reg_ack, and a register
+  // reset clears it. Each edge is judged half a nanosecond after it, when the
+  // design's flops have moved.
+  initial begin
+    bit [31:0] held;
+    bit ack_held;
+    int reset_edges;
+    held = 0;
+    ack_held = 0;
+    reset_edges = 0;
+    forever begin
+      reg_edge();
+      #0.5;
+      if (!rst_reg_n)
+        reset_edges = 4;
+      else if (reset_edges > 0)
+        reset_edges--;
+      if (reg_reset_done && !ports_scrambled) begin
+        if (reg_rdata !== held && !(reg_ack && !ack_held) && !(reset_edges > 0 && reg_rdata === 0))
+          fail($sformatf("reg_rdata changed from 0x%08x to 0x%08x at an edge without a new reg_ack", held,
+                         reg_rdata));
+        if (reg_reset_cycles > 3 && reg_rdata !== 0)
+          fail($sformatf("reg_rdata 0x%08x while the register domain is in reset", reg_rdata));
+      end
+      held = reg_rdata;
+      ack_held = reg_ack;
+    end
   end
 
   // read data must hold for the whole acknowledge cycle
@@ -750,7 +811,7 @@ module pdaf_tb;
     int row_cycles_max;
     int band_cycles_max;
     bit pixels_done;
-    watchdog_ns = 2.0e6;
+    set_watchdog(2.0e6);
     load_gains(GAINS_RANDOM);
     start_engine(2, 6, 64);
     engine.check_latency = 1;
@@ -784,9 +845,9 @@ module pdaf_tb;
     wait_quiet(2000);
     check_counters("after the workload");
     check_cycle_counters("after the workload");
-    $display("FIGURE row_cycles %0d", row_cycles_max);
-    $display("FIGURE band_cycles %0d", band_cycles_max);
-    $display("FIGURE band_latency_cycles %0d", worst_latency);
+    $display("FIGURE row_cycles%s %0d", figure_suffix, row_cycles_max);
+    $display("FIGURE band_cycles%s %0d", figure_suffix, band_cycles_max);
+    $display("FIGURE band_latency_cycles%s %0d", figure_suffix, worst_latency);
     if (row_cycles_max > ROW_CYCLES_LIMIT || row_cycles_max == 0)
       fail($sformatf("row_cycles %0d against the limit of %0d", row_cycles_max, ROW_CYCLES_LIMIT));
     if (band_cycles_max > BAND_CYCLES_LIMIT || band_cycles_max == 0)
@@ -799,6 +860,53 @@ module pdaf_tb;
 
   // ---------------------------------------------------------------------
   // each reset alone in mid-traffic
+
+  // A frame-start row's request that is pending when rst_core_n ends must be
+  // taken as a new one with its flag. The short reset falls a clk_rd cycle after
+  // the last beat, before the core's synchroniser can pass the request on. The
+  // long one spans the end of the row.
+  task automatic pending_request_resets();
+    Row row;
+    stop_engine();
+    wait_quiet(500);
+    start_engine(1, 0, 32);
+    for (int long_reset = 0; long_reset < 2; long_reset++) begin
+      row = random_row();
+      if (!long_reset) begin
+        pix_run(START, BINS, row);
+        pix_idle(1);
+        rst_core_n = 0;
+        engine.core_reset();
+        #(RESET_MIN);
+        rst_core_n = 1;
+      end else begin
+        pix_run(START, 300, row);
+        rst_core_n = 0;
+        engine.core_reset();
+        fork
+          begin
+            #10000.0;
+            rst_core_n = 1;
+          end
+          begin
+            pix_run(START, BINS - 300, row, 300);
+            pix_idle(1);
+          end
+        join
+      end
+      engine.pd_row(row, START, BINS, ROW_TAKEN, pix_last_cycle);
+      pix_idle(ROW_GAP);
+      for (int r = 0; r < 2; r++) begin
+        pix_run(IMAGE, BINS, null);
+        pix_idle(ROW_GAP);
+      end
+      for (int r = 0; r < 3; r++)
+        send_pd(PD, random_row());
+      drain();
+      check_counters(long_reset ? "after a row that ended in a 10 us core reset"
+                                : "after a frame-start request pending across rst_core_n");
+    end
+  endtask
 
   // ROWS_DROPPED after a row decides whether the row was dropped
   task automatic row_fate_from_counter(output row_fate_e fate);
@@ -813,14 +921,13 @@ module pdaf_tb;
     end
   endtask
 
-  task automatic test_reset_alone();
+  task automatic resets_alone();
     Row row;
     row_fate_e fate;
     bit [31:0] value;
     bit acked;
     bit cut_done;
     longint release_cycle;
-    watchdog_ns = 3.0e6;
     load_gains(GAINS_RANDOM);
 
     // rst_rd_n in the middle of a row, a frame-start row ignored while it is low
@@ -884,6 +991,7 @@ module pdaf_tb;
       send_pd(r == 0 ? START : PD, random_row());
     drain();
     check_counters("after rst_core_n");
+    pending_request_resets();
 
     // rst_reg_n with a status read pending, the core finishing its row
     send_pd(PD, random_row());
@@ -937,8 +1045,6 @@ module pdaf_tb;
 
   // ---------------------------------------------------------------------
   // resets of minimum length
-
-  localparam real RESET_MIN = 320.0;
 
   // rd, core, reg, rd+core, all, core+reg, rd+reg
   localparam bit [6:0] RD_KINDS = 7'b1011001;
@@ -1020,6 +1126,10 @@ module pdaf_tb;
     bit [31:0] value;
     stop_engine();
     ready_mode = 0;
+
+    // A row the core took just before the disable gives its band some 2,200
+    // cycles later, however long the stream has been quiet.
+    wait_core(2500);
     wait_quiet(2000);
     tolerant = 0;
     candidates.delete();
@@ -1044,11 +1154,13 @@ module pdaf_tb;
   task automatic test_resets_rows();
     int passes;
     int offsets;
-    watchdog_ns = 4.0e6;
+    set_watchdog(7.0e6);
     passes = 1;
     offsets = 56;
     void'($value$plusargs("passes=%d", passes));
-    load_gains(GAINS_RANDOM);
+    resets_alone();
+    stop_engine();
+    wait_quiet(1500);
 
     // random start states, resets alone and together
     start_tolerant();
@@ -1095,7 +1207,7 @@ module pdaf_tb;
     bit acked;
     int latency;
     int index;
-    watchdog_ns = 4.0e6;
+    set_watchdog(4.0e6);
     load_gains(GAINS_RANDOM);
     start_tolerant();
     random_traffic(6, 3);
@@ -1209,9 +1321,60 @@ module pdaf_tb;
   // ---------------------------------------------------------------------
   // stream backpressure
 
+  // Band 2's bank is freed about 1,058 clk_core cycles after band 1's last
+  // word, and row 4's request completes 35 cycles later, once the core has read
+  // 16 words. Row 5 starts at clk_rd offsets from SWEEP_START, one cycle apart
+  // where the request completes at either clock, and four apart back to the
+  // moment the bank is freed, where a request would complete if the row buffer
+  // were released early.
+  localparam int SWEEP_START = 1055;
+
+  // The stalled stream holds band 1, band 2 waits for the correlator and band 3
+  // is closed, so row 4's request waits for band 2's bank. Row 5 then writes the
+  // row buffer while the core still reads row 4, and at 8.474 ns clk_core reads
+  // slower than clk_rd writes.
+  task automatic waiting_row_sweep();
+    row_fate_e first_fate;
+    row_fate_e last_fate;
+    int first_taken;
+    stop_engine();
+    wait_quiet(1500);
+    start_engine(1, 0, 40);
+    first_taken = -1;
+    for (int offset = 0; offset <= 40; offset += offset < 28 ? 4 : 1) begin
+      Row row;
+      row_fate_e fate;
+      ready_mode = 2;
+      send_pd(offset == 0 ? START : PD, random_row());
+      send_pd(PD, random_row(), BINS, ROW_TAKEN, 300);
+      send_pd(PD, random_row());
+      send_pd(PD, random_row(), BINS, ROW_TAKEN, 50);
+      ready_mode = 0;
+      while (!(crv_valid && crv_ready && crv_last))
+        @(posedge clk_core);
+      wait_core(SWEEP_START);
+      wait_rd(offset);
+      row = random_row();
+      pix_run(PD, BINS, row);
+      pix_idle(20);
+      row_fate_from_counter(fate);
+      engine.pd_row(row, PD, BINS, fate, pix_last_cycle);
+      if (offset == 0)
+        first_fate = fate;
+      if (fate == ROW_TAKEN && first_taken < 0)
+        first_taken = offset;
+      last_fate = fate;
+      drain();
+    end
+    note($sformatf("rows behind a waiting request: the first taken started %0d clk_rd cycles after SWEEP_START",
+                   first_taken));
+    if (first_fate != ROW_DROPPED || last_fate != ROW_TAKEN)
+      fail("bench: the rows behind a waiting request no longer bracket the moment it completes");
+  endtask
+
   task automatic test_backpressure();
     bit pixels_done;
-    watchdog_ns = 4.0e6;
+    set_watchdog(4.0e6);
     load_gains(GAINS_RANDOM);
     start_engine(2, 6, 40);
     pixels_done = 0;
@@ -1275,6 +1438,8 @@ module pdaf_tb;
     if (engine.rows_dropped == 0)
       fail("backpressure dropped no row");
     note($sformatf("%0d rows dropped, %0d taken", engine.rows_dropped, engine.rows_accepted));
+    waiting_row_sweep();
+    check_counters("after the sweep of rows behind a waiting request");
   endtask
 
   // ---------------------------------------------------------------------
@@ -1282,7 +1447,7 @@ module pdaf_tb;
 
   task automatic test_malformed();
     Row row;
-    watchdog_ns = 2.0e6;
+    set_watchdog(2.0e6);
     load_gains(GAINS_RANDOM);
     engine.check_latency = 1;
     start_engine(3, 0, 100);
@@ -1393,7 +1558,7 @@ module pdaf_tb;
   endtask
 
   task automatic test_saturate();
-    watchdog_ns = 5.0e6;
+    set_watchdog(5.0e6);
     load_gains(GAINS_RANDOM);
     start_engine(2, 4, 40);
 
@@ -1449,6 +1614,50 @@ module pdaf_tb;
   // ---------------------------------------------------------------------
   // registers and the gain table
 
+  // An access whose answer must leave reg_rdata unchanged up to the edge that
+  // raises reg_ack. Edges are counted as the master samples them, from the one
+  // after which reg_req rises, so a plain register answers at edge 3.
+  task automatic held_access(bit write, int address, bit [31:0] wdata, bit [31:0] expected, string what);
+    bit [31:0] previous;
+    bit [31:0] value;
+    bit acked;
+    bit done;
+    done = 0;
+    fork
+      begin
+        reg_access(write, address, wdata, value, acked);
+        done = 1;
+      end
+      begin
+        int edges;
+        bit moved;
+        @(posedge reg_req);
+        previous = reg_rdata;
+        edges = 1;
+        moved = 0;
+        while (!done) begin
+          reg_edge();
+          #0.5;
+          edges++;
+          if (reg_ack) begin
+            if (reg_rdata !== expected)
+              fail($sformatf("%s: reg_rdata 0x%08x with reg_ack at edge %0d, expected 0x%08x", what, reg_rdata,
+                             edges, expected));
+            break;
+          end
+          if (reg_rdata !== previous && !moved) begin
+            fail($sformatf("%s: reg_rdata changed from 0x%08x to 0x%08x at edge %0d, before reg_ack", what, previous,
+                           reg_rdata, edges));
+            moved = 1;
+          end
+        end
+        wait (done);
+      end
+    join
+    if (!acked)
+      fail($sformatf("%s: access to 0x%03x not acknowledged", what, address));
+  endtask
+
   task automatic expect_plain(int address, bit [31:0] expected, string what);
     expect_reg(address, expected, what);
     if (last_latency != 3)
@@ -1472,7 +1681,8 @@ module pdaf_tb;
     bit busy_seen;
     bit pixels_done;
     int unmapped[10] = '{'h007, 'h009, 'h00c, 'h00f, 'h016, 'h01e, 'h020, 'h11f, 'h210, 'h3ff};
-    watchdog_ns = 2.0e6;
+    bit [31:0] patterns[2] = '{'h5a_5a5a, 'ha5_a5a5};
+    set_watchdog(2.0e6);
     shadow_reset();
     shadow_on = 1;
 
@@ -1493,6 +1703,24 @@ module pdaf_tb;
     end
     foreach (unmapped[i])
       expect_reg(unmapped[i], 0, "unmapped reset value");
+
+    // status reads and gain commits move reg_rdata only with reg_ack
+    write_reg(BAND_ROWS, 'h5a);
+    for (int a = ROWS_ACCEPTED; a <= ROWS_DISCARDED; a++) begin
+      expect_plain(BAND_ROWS, 'h5a, "BAND_ROWS before a status read");
+      held_access(0, a, 0, 0, $sformatf("read of 0x%03x after BAND_ROWS", a));
+    end
+
+    // gain commits, GAIN_HI then read back after another write with each bit once at 0
+    write_reg(GAIN_INDEX, 7);
+    foreach (patterns[p]) begin
+      write_reg(GAIN_LO, patterns[p]);
+      expect_plain(BAND_ROWS, 'h5a, "BAND_ROWS before a gain write");
+      held_access(1, GAIN_HI, patterns[p], 0, "GAIN_HI commit after BAND_ROWS");
+      engine.write_gain(7 + p, patterns[p], patterns[p]);
+      write_reg(GAIN_LO, ~patterns[p]);
+      expect_plain(GAIN_HI, patterns[p], "GAIN_HI after a GAIN_LO write");
+    end
 
     // read-write fields
     write_reg(CTRL, 'hffff_fffe);
@@ -1614,7 +1842,7 @@ module pdaf_tb;
 
   task automatic test_frames();
     Row row;
-    watchdog_ns = 4.0e6;
+    set_watchdog(4.0e6);
     load_gains(GAINS_RANDOM);
 
     // 40 rows in bands of 16, the short last band leaves at once
@@ -1680,7 +1908,7 @@ module pdaf_tb;
     longint ack_cycle;
     longint row_end;
     row_fate_e fate;
-    watchdog_ns = 3.0e6;
+    set_watchdog(3.0e6);
     load_gains(GAINS_RANDOM);
 
     // disable near word 100 of a row, then gain writes at once
@@ -1795,7 +2023,7 @@ module pdaf_tb;
     Row row;
     Band band;
     int rows;
-    watchdog_ns = 5.0e6;
+    set_watchdog(5.0e6);
     rows = 255;
     void'($value$plusargs("dark_rows=%d", rows));
     load_gains(GAINS_FULL_SCALE);
@@ -2069,7 +2297,7 @@ module pdaf_tb;
   endtask
 
   task automatic test_scan_modes();
-    watchdog_ns = 3.0e6;
+    set_watchdog(3.0e6);
     shadow_reset();
     shadow_on = 1;
     load_gains(GAINS_RANDOM);
@@ -2143,6 +2371,46 @@ module pdaf_tb;
   // ---------------------------------------------------------------------
   // main
 
+  // Between clock phases every domain is reset and clk_core changes while its
+  // domain is held, so the bench starts again from its reset state.
+  task automatic next_phase(real period);
+    ready_mode = 0;
+    reg_abort = 1;
+    rst_reg_n = 0;
+    rst_rd_n = 0;
+    rst_core_n = 0;
+    #(RESET_MIN);
+    core_period = period;
+    #(RESET_MIN);
+    rst_reg_n = 1;
+    reg_abort = 0;
+    #13;
+    rst_rd_n = 1;
+    #11;
+    rst_core_n = 1;
+    engine = new();
+    received.delete();
+    tolerant = 0;
+    candidates.delete();
+    candidate_next = 0;
+    last_frame = -1;
+    bands_received = 0;
+    bands_cut = 0;
+    worst_latency = 0;
+    wait_reg(4);
+  endtask
+
+  function automatic void name_phase();
+    int megahertz;
+    megahertz = int'($floor(1000.0 / core_period + 0.01));
+    figure_suffix = "";
+    label = test_name;
+    if ($test$plusargs("core_period_ns="))
+      label = $sformatf("%s, clk_core %0.3f ns", test_name, core_period);
+    if (core_period < given_period - 0.001 || core_period > given_period + 0.001)
+      figure_suffix = $sformatf("_%0dmhz", megahertz);
+  endfunction
+
   initial begin
     bit [63:0] seed;
     seed = 64'd20240611;
@@ -2160,27 +2428,32 @@ module pdaf_tb;
     rst_core_n = 1;
     wait_reg(4);
 
-    case (test_name)
-      "workload": test_workload();
-      "resets_alone": test_reset_alone();
-      "resets_rows": test_resets_rows();
-      "resets_registers": test_resets_registers();
-      "backpressure": test_backpressure();
-      "malformed": test_malformed();
-      "saturate": test_saturate();
-      "registers": test_registers();
-      "frames": test_frames();
-      "gains": test_gains();
-      "disparity": test_disparity();
-      "test_mode": test_scan_modes();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (core_periods[phase]) begin
+      if (phase > 0)
+        next_phase(core_periods[phase]);
+      name_phase();
+      case (test_name)
+        "workload": test_workload();
+        "resets_rows": test_resets_rows();
+        "resets_registers": test_resets_registers();
+        "backpressure": test_backpressure();
+        "malformed": test_malformed();
+        "saturate": test_saturate();
+        "registers": test_registers();
+        "frames": test_frames();
+        "gains": test_gains();
+        "disparity": test_disparity();
+        "test_mode": test_scan_modes();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
 
-    wait_quiet(3000);
-    if (engine.expected.size() > 0)
-      fail($sformatf("%0d bands never arrived", engine.expected.size()));
-    note($sformatf("%0d bands received, %0d cut by a reset, worst checked latency %0d cycles", bands_received,
-                   bands_cut, worst_latency));
+      wait_quiet(3000);
+      if (engine.expected.size() > 0)
+        fail($sformatf("%0d bands never arrived", engine.expected.size()));
+      note($sformatf("%0d bands received, %0d cut by a reset, worst checked latency %0d cycles", bands_received,
+                     bands_cut, worst_latency));
+    end
+
     if (errors == 0)
       $display("BENCH PASS");
     else
