@@ -519,3 +519,38 @@ The specification's section Core grade of 125 MHz was then given with the requir
      - Corrected in the specification.
      - :doc:`specification`
 
+
+Findings after release 3.0
+--------------------------
+
+Release 3.0's RTL and bench were found to break four rules of the interface and specification. Release 3.1 mends each at its cause, in one layout from RTL (:doc:`specification`, Resets and Enable and configuration).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``reg_rdata`` took a status read's value, or zero for a ``GAIN_HI`` commit, as soon as the synchronised acknowledge rose, two to four cycles before ``reg_ack``. Read data must hold until the next acknowledge.
+     - serious
+     - The crossed value waits in ``crossed_value`` and ``reg_rdata`` takes it at the edge that raises ``reg_ack``.
+     - bench monitor on every clk_reg edge of every run and the directed case in ``+test=registers``; fault ``regs_rdata_before_ack``
+   * - F2
+     - After ``rst_core_n`` the enable and request synchronisers filled in the same cycle, and a request pending through the reset was taken before ``core_enable`` rose, then acknowledged and discarded with its frame-start flag. The whole PD frame was lost.
+     - serious
+     - The core takes no request until three edges after its reset, when the enable synchroniser has filled even if its first stage resolved late, and none while an enable rise is pending.
+     - ``+test=resets_rows`` (320 ns and 10 us core resets over a frame-start row's request, at both clocks); fault ``accumulate_take_before_enable``
+   * - F3
+     - ``rst_rd_n`` cleared the row request's flags while the core could still take the request, and ``rst_reg_n`` cleared ``BAND_ROWS``, ``FRAME_ROWS`` and ``BLACK_LEVEL`` while a domain could be copying them. A clear inside a clk_core edge's window could leave the core's flops split, for example ``row_active`` set without ``row_start``, and the core hung.
+     - serious
+     - The flags have no reset and load only as ``row_req`` rises. The three settings take their reset values at the first clk_reg edge after the synchronised release. The two waivers' reasons now hold under each reset alone.
+     - sign-off's ``crossings`` (structure, with the reasons); zero-delay simulation can't show the hang
+   * - F4
+     - No simulation ran clk_core at the requirements' 118 MHz, where clk_core is the slower clock and only the 16-word lead keeps the row buffer's reads ahead. A release at the first word read passed every check at 8.0 ns.
+     - serious
+     - The workload runs at 8.474 ns too, and the backpressure and reset runs at both clocks, with a row started as soon as a waiting request completes.
+     - ``+test=backpressure +core_period_ns=8.0,8.474``; fault ``compensate_release_first_word``; control mutant 103 of release 3.0's draw is now caught

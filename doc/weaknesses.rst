@@ -1,7 +1,7 @@
 Known weaknesses
 ================
 
-Releases 1.1, 1.3, 2.0 and 3.0 of ``pdaf_top`` are signed off with the weaknesses below. None of them fails a check. Each is a limit of what a stage or a check shows. The change-stage weaknesses belong to the stage that main keeps as the block's tool for its next metal-only change (:doc:`specification`, Changes on the final database), and release 1.3 is the change that showed them (``runs/release_1_3_change.rst``). Three findings of releases 1.1 and 1.3 are addressed in release 2.0, and each of them says so. For releases 1.1 and 1.3 as signed off, all of them stand.
+Releases 1.1, 1.3, 2.0, 3.0 and 3.1 of ``pdaf_top`` are signed off with the weaknesses below. None of them fails a check. Each is a limit of what a stage or a check shows. The change-stage weaknesses belong to the metal-only change stage, which stays in the tree outside the build and runs at commit 6d66602 (:doc:`specification`, Changes on the final database), and release 1.3 is the change that showed them (``runs/release_1_3_change.rst``). Three findings of releases 1.1 and 1.3 are addressed in release 2.0, and each of them says so. For releases 1.1 and 1.3 as signed off, all of them stand.
 
 Change stage
 ------------
@@ -44,15 +44,26 @@ Mutant 107 survives
 
 Mutant 107 of the mutants check, ``u_accumulate.u_req_sync.stage2 is never reset`` (``rtl/pdaf_sync.sv``, line 14), survives, with 19 of 20 control mutants caught in signoff_rebuild_6 and again in signoff_rebuild_8. Only a reset between two edges of a stopped clock in ``test_mode``, where the specification defines no behaviour, could show it (:doc:`design_review`, Known weaknesses).
 
-Mutants survive because of the gating RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Mutants survive that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutants check draws its sample from the RTL, and the gating RTL brings mutants that the locked bench can't show. In release 3.0's record runs (signoff_rebuild_12 and signoff_rebuild_13, 26 of 30 and 19 of 20 control mutants caught, both at or above the bars of 26 and 14) three of them survive: a stuck hold path on ``u_regs.gain_high[18]`` (mutant 1), which behind its gate shows only when the register is read back after another write, the test enable inverted at ``u_correlate.u_gate_curve``'s SCE (mutant 9), which holds the gate open in func and changes power, not function, since every register keeps its load condition, and ``u_correlate.left_bin`` never reset (mutant 31), which the sequencer loads at every band start before use. Release 2.0's run of record had the same three. The testbench is locked in release 3.0 as in release 2.0, so a better test waits for it to be unlocked (:doc:`design_review`, Findings of the gating plan's review).
+The mutants check draws its sample from the RTL. In release 3.1's draw the bench catches 27 of 30 mutants and 20 of 20 control mutants (bars 26 and 14), and three survive, each of them a survivor of release 3.0's draw under another number:
 
-Mutants in the enable logic survive the bench
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+- mutant 3 holds ``start`` at 1 in ``add_b_next``, so the accumulator's bank B is read in cycles where no sum uses the data. No port shows it. The macro pin traces of ``scripts/macro_trace_compare.sh`` do (runs/macro_enables.rst), but that comparison is not part of sign-off's mutants check.
+- mutant 9 inverts the test enable at ``u_correlate.u_gate_curve``'s SCE, which holds the gate open in func. That changes power, not function, since every register keeps its load condition.
+- mutant 30 never resets ``u_correlate.left_bin``, which the sequencer loads at every band start before use.
 
-Two more survivors come with release 3.0's sample. Mutant 3 holds ``start`` at 1 in ``add_b_next``, so the accumulator's bank B is read in cycles where no sum uses the data. No port shows it, and the bench passes. The macro pin traces of ``scripts/macro_trace_compare.sh`` do show it, in 11 of 12 runs (runs/macro_enables.rst), but that comparison is not part of sign-off's mutants check. Control mutant 103 inverts ``read_addr == 15`` in the compensator's ``row_release``, so the row buffer is released at every word but the 16th. At 8.0 ns clk_core reads a word faster than clk_rd writes one, so the reads stay ahead of the next row's writes without the 16-word lead, and the bench can't see the early release. Release 2.0's control survivor, mutant 109 at ``u_accumulate.u_req_sync``, was not drawn this time.
+Release 3.0's mutant 1 (a stuck hold path on ``u_regs.gain_high[18]``) is caught by ``+test=registers``, which reads ``GAIN_HI`` back after another write, and its control mutant 103 (the row buffer released at every word but the 16th) by ``+test=backpressure`` at 8.474 ns.
+
+The crossing mends of release 3.1 rest on argument
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The row flags and the three configuration registers were given no asynchronous clear so that a reset of their own domain cannot change them while another domain samples them. Zero-delay simulation always resolves a clock edge cleanly, so no run shows the hang that the old clear could cause, and sign-off's crossings check judges only the structure and takes the data's stability from the waivers' reasons. The configuration's reason rests on the 320 ns minimum reset and on the domains' copy taking at most three of their cycles.
+
+The 118 MHz row-start sweep is set by measurement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=backpressure`` starts a PD row at clk_rd offsets around the moment a waiting row's request completes. The window was found on an instrumented copy of the RTL (first accepted offset 34 at 8.0 ns and 36 at 8.474 ns) and is written into the bench. A change of the core's timing moves it, and the run then fails on its own check that the sweep brackets the moment, rather than passing without the case.
 
 The macro trace comparison is simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -59,11 +59,13 @@ bind pdaf_regs pdaf_activity_count #("reg_ack") activity_reg_ack (clk, 1'b1);
 bind pdaf_regs pdaf_activity_count #("gain_req") activity_gain_req (clk, ((state == REQUEST) & settled & ~handshake_ack) | ((state == RELEASE) & handshake_ack));
 bind pdaf_regs pdaf_activity_count #("snap_core_req") activity_snap_core_req (clk, ((state == REQUEST) & settled & ~handshake_ack) | ((state == RELEASE) & handshake_ack));
 bind pdaf_regs pdaf_activity_count #("snap_rd_req") activity_snap_rd_req (clk, ((state == REQUEST) & settled & ~handshake_ack) | ((state == RELEASE) & handshake_ack));
-bind pdaf_regs pdaf_activity_count #("reg_rdata") activity_reg_rdata (read_clock, (start & ~(gain_commit | core_read | rd_read)) | (~start & read_done));
+bind pdaf_regs pdaf_activity_count #("reg_rdata") activity_reg_rdata (read_clock, (start & ~(gain_commit | core_read | rd_read)) | (~start & read_finish));
+bind pdaf_regs pdaf_activity_count #("crossed_value") activity_crossed_value (crossed_clock, read_done);
 bind pdaf_regs pdaf_activity_count #("cfg_enable") activity_cfg_enable (config_clock, start & write_q & (addr_q == ADDR_CTRL));
-bind pdaf_regs pdaf_activity_count #("cfg_band_rows") activity_cfg_band_rows (config_clock, start & write_q & (addr_q == ADDR_BAND_ROWS) & ~cfg_enable);
-bind pdaf_regs pdaf_activity_count #("cfg_frame_rows") activity_cfg_frame_rows (config_clock, start & write_q & (addr_q == ADDR_FRAME_ROWS) & ~cfg_enable);
-bind pdaf_regs pdaf_activity_count #("cfg_black_level") activity_cfg_black_level (config_clock, start & write_q & (addr_q == ADDR_BLACK_LEVEL) & ~cfg_enable);
+bind pdaf_regs pdaf_activity_count #("cfg_band_rows") activity_cfg_band_rows (shape_clock, (rst_n & ~config_fresh) | (start & write_q & (addr_q == ADDR_BAND_ROWS) & ~cfg_enable));
+bind pdaf_regs pdaf_activity_count #("cfg_frame_rows") activity_cfg_frame_rows (shape_clock, (rst_n & ~config_fresh) | (start & write_q & (addr_q == ADDR_FRAME_ROWS) & ~cfg_enable));
+bind pdaf_regs pdaf_activity_count #("cfg_black_level") activity_cfg_black_level (shape_clock, (rst_n & ~config_fresh) | (start & write_q & (addr_q == ADDR_BLACK_LEVEL) & ~cfg_enable));
+bind pdaf_regs pdaf_activity_count #("config_fresh") activity_config_fresh (clk, ~config_fresh);
 bind pdaf_regs pdaf_activity_count #("gain_next") activity_gain_next (config_clock, (start & write_q & (addr_q == ADDR_GAIN_INDEX)) | gain_advance);
 bind pdaf_regs pdaf_activity_count #("gain_low") activity_gain_low (config_clock, start & write_q & (addr_q == ADDR_GAIN_LO));
 bind pdaf_regs pdaf_activity_count #("gain_high") activity_gain_high (config_clock, start & write_q & (addr_q == ADDR_GAIN_HI) & ~cfg_enable);
@@ -90,9 +92,9 @@ bind pdaf_input pdaf_activity_count #("writing") activity_writing (clk, row_firs
 bind pdaf_input pdaf_activity_count #("row_last") activity_row_last (clk, write_row);
 bind pdaf_input pdaf_activity_count #("sticky") activity_sticky (clk, start_first | restart | request_row);
 bind pdaf_input pdaf_activity_count #("row_req") activity_row_req (clk, request_row | (row_req & ack_sync) | (close_pending & channel_idle));
-bind pdaf_input pdaf_activity_count #("row_req_data") activity_row_req_data (clk, request_row | (~(row_req & ack_sync) & close_pending & channel_idle));
-bind pdaf_input pdaf_activity_count #("row_req_first") activity_row_req_first (clk, request_row | (~(row_req & ack_sync) & close_pending & channel_idle));
-bind pdaf_input pdaf_activity_count #("row_req_last") activity_row_req_last (clk, request_row | (~(row_req & ack_sync) & close_pending & channel_idle));
+bind pdaf_input pdaf_activity_count #("row_req_data") activity_row_req_data (clk, request_row | (close_pending & channel_idle));
+bind pdaf_input pdaf_activity_count #("row_req_first") activity_row_req_first (clk, request_row | (close_pending & channel_idle));
+bind pdaf_input pdaf_activity_count #("row_req_last") activity_row_req_last (clk, request_row | (close_pending & channel_idle));
 bind pdaf_input pdaf_activity_count #("close_pending") activity_close_pending (clk, (close_pending & channel_idle & ~request_row) | (drop_row & last_now) | (discard_row & row_last));
 bind pdaf_input pdaf_activity_count #("rows_dropped") activity_rows_dropped (clk, (skip_row | drop_row) & ~&rows_dropped);
 bind pdaf_input pdaf_activity_count #("rows_discarded") activity_rows_discarded (clk, discard_row & ~&rows_discarded);
@@ -129,6 +131,7 @@ bind pdaf_compensate pdaf_activity_count #("comp_index") activity_comp_index (cl
 // accumulation and band control
 bind pdaf_accumulate pdaf_activity_count #("core_enable") activity_core_enable (clk, ~enable_sync | enable_rise);
 bind pdaf_accumulate pdaf_activity_count #("rows_limit") activity_rows_limit (band_clock, enable_rise);
+bind pdaf_accumulate pdaf_activity_count #("settle") activity_settle (clk, !settled);
 bind pdaf_accumulate pdaf_activity_count #("row_ack") activity_row_ack (clk, take | (~req_sync & released));
 bind pdaf_accumulate pdaf_activity_count #("released") activity_released (clk, take | row_release);
 bind pdaf_accumulate pdaf_activity_count #("req_pending") activity_req_pending (clk, 1'b1);
