@@ -144,11 +144,13 @@ if {$mode eq "func" && $step eq "repair"} {
 # repair_design estimates the nets that it visits again, so on a long routed net it
 # can leave a slew or capacitance miss that the extraction shows (0.648 ns at an
 # SRAM data pin behind a buf_1 in the per-strip trial). Such a driver, if it is a
-# buffer or an inverter, takes the cell of its kind four times as strong. A scan
-# flop gets a sg13g2_buf_4 beside it that takes over its net: a 1,140 um scan link
-# from u_regs.state[4] to an east port register read 304 fF against 300 at
-# sign-off in the first record run of release 3.0. A stronger flop would change
-# the cell on a clock net, which the ECO must not reroute.
+# buffer or an inverter, takes the cell of its kind four times as strong. Any
+# other driver gets a sg13g2_buf_4 beside it that takes over its net: a 1,140 um
+# scan link from u_regs.state[4] to an east port register read 304 fF against 300
+# at sign-off in the first record run of release 3.0, and a sg13g2_nand3_1 before
+# u_compensate.gt_men gave 2.89 ns of slew after the func session's reroute in
+# the second build of release 3.1. A stronger flop would change the cell on a
+# clock net, which the ECO must not reroute.
 proc upsize_electrical_drivers {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -167,18 +169,19 @@ proc upsize_electrical_drivers {} {
   }
   set stronger {1 4 2 8 4 8 8 16}
   set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set flop_buffers 0
+  set drive_buffers 0
   dict for {name inst} $drivers {
     set master [[$inst getMaster] getName]
-    if {![$inst isDoNotTouch] && [string match sg13g2_sdf* $master]} {
+    set logic [expr {[[$inst getMaster] getType] eq "CORE" && ![regexp {^sg13g2_(buf|inv|s?lgcp)_} $master]}]
+    if {![$inst isDoNotTouch] && $logic} {
       lassign [$inst getLocation] x y
       foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq "" || ![dict exists $driver_pins [get_full_name $pin]]} {
           continue
         }
-        set buffer eco_drive_$flop_buffers
-        incr flop_buffers
+        set buffer eco_drive_$drive_buffers
+        incr drive_buffers
         insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] \
           -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name $buffer
         puts "eco: [get_full_name $pin] ($master) drives $buffer, sg13g2_buf_4"
