@@ -281,12 +281,19 @@ proc repair_reset_clear {margin} {
 }
 
 # Buffer removal crashed here (signal 11 in UnbufferMove), so it is left out.
-# The electrical step runs on the func session's routed result. A hold buffer
-# that joins a long net has it routed again, and in the first build of release
-# 3.1 that took u_regs.reg_rdata[10]'s scan link from 237 to 337 fF, after every
-# repair. This step fixes such drivers alone and routes their nets again.
+# The electrical step is a second func round on the func session's routed result
+# and its extraction. A hold buffer that joins a long net has it routed again,
+# and in the first build of release 3.1 that took u_regs.reg_rdata[10]'s scan
+# link from 237 to 337 fF after every repair. In the second, the reroute took
+# setup from +0.132 ns on the repair's estimates to +0.041 ns extracted, at a
+# sg13g2_nor2_1 in the multiplier's select path. This round fixes such drivers
+# and repairs setup and hold again, which touches few nets.
 if {$step eq "electrical"} {
   upsize_electrical_drivers
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+    -skip_pin_swap -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+    -skip_pin_swap -skip_buffer_removal -verbose
 } else {
   if {$mode eq "func"} {
     upsize_electrical_drivers
