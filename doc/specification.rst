@@ -421,4 +421,4 @@ Two RTL changes came after the freeze, each with its report in ``runs/``. The ac
 Repair margins
 --------------
 
-The flow repairs against larger margins than sign-off judges, because each later stage moves the figures. Placement and the clock-tree stage repair setup to 0 ns on placement parasitics, which read about 0.6 ns pessimistic against routing. Hold is repaired with 0.1 ns of margin at the clock-tree stage (0.6 ns of setup guard), in shift mode and at global route (0.1 ns of setup guard), and each SRAM input pin that misses hold gets its own delay cell only where 1.0 ns of setup remains. Global route repairs slew and capacitance with margins of 30% and 40%, since its parasitics read long nets up to a third short. The ECO on the routed block then repairs on extracted parasitics at both corners, with the margins given in ``flow/settings/eco.tcl``, and touches no clock cell. A slew or capacitance miss that its ``repair_design`` leaves is fixed at the driver: a buffer or inverter takes the cell four times as strong, and a scan flop gets a ``sg13g2_buf_4`` beside it that takes over its net, since a resized flop would put its clock net among the nets to reroute (runs/signoff_rebuild_12.rst). It repairs hold in shift and in capture first, one session each because one session reads one mode's SDC, and then setup, hold and slew in func, with setup guarded in each session. A last step applies the driver fix alone to the misses that the func session's rerouted result shows, since a hold buffer that joins a long net has the net routed again after every repair. The func session first repairs the reset clear paths of the Resets section alone, with the flops' clear arcs timed and 0.2 ns of margin; the timer leaves clear arcs out otherwise, and no other stage sees those paths (``runs/reset_clear_repair.rst``). The test-mode hold paths that func does not time are scan paths and the paths that func bounds as crossings by ``set_max_delay``, whose 7.5 ns bound leaves room for hold delay. The thread count is fixed at 4 up to detailed placement and 8 after it, so a rebuild repeats.
+The flow repairs against larger margins than sign-off judges, because each later stage moves the figures. Placement and the clock-tree stage repair setup to 0 ns on placement parasitics, which read about 0.6 ns pessimistic against routing. Hold is repaired with 0.1 ns of margin at the clock-tree stage (0.6 ns of setup guard), in shift mode and at global route (0.1 ns of setup guard), and each SRAM input pin that misses hold gets its own delay cell only where 1.0 ns of setup remains. Global route repairs slew and capacitance with margins of 30% and 40%, since its parasitics read long nets up to a third short. The ECO on the routed block then repairs on extracted parasitics at both corners, with the margins given in ``flow/settings/eco.tcl``, and touches no clock cell. A slew or capacitance miss that its ``repair_design`` leaves is fixed at the driver: a buffer or inverter takes the cell four times as strong, and any other driver gets a ``sg13g2_buf_4`` beside it that takes over its net, since a resized flop would put its clock net among the nets to reroute (runs/signoff_rebuild_12.rst). It repairs hold in shift and in capture first, one session each because one session reads one mode's SDC, and then setup, hold and slew in func, with setup guarded in each session. A last session repeats the func repairs (the driver fix, setup and hold) on the func session's rerouted and extracted result, because that reroute moves the figures after every repair: in the builds of release 3.1 it took a scan link from 237 to 337 fF and setup from +0.132 to +0.041 ns (runs/mend_trial_1.rst and runs/mend_trial_2.rst). The second round touches few nets. The func session first repairs the reset clear paths of the Resets section alone, with the flops' clear arcs timed and 0.2 ns of margin; the timer leaves clear arcs out otherwise, and no other stage sees those paths (``runs/reset_clear_repair.rst``). The test-mode hold paths that func does not time are scan paths and the paths that func bounds as crossings by ``set_max_delay``, whose 7.5 ns bound leaves room for hold delay. The thread count is fixed at 4 up to detailed placement and 8 after it, so a rebuild repeats.
