@@ -16,7 +16,7 @@ include flow/views.mk
 .PHONY: help test ci model-test unit-test bench occ-sim occ-netlist-sim occ-timed-sim reset-sim chain-sim early port-slack timing-classes signoff signoff-run own-checks clean
 
 help:
-	@echo "make test           CI: model, unit cases, bench and mutants, OCC and reset simulations, flow through global placement, early sign-off"
+	@echo "make test           CI: model, unit cases, bench and mutants, OCC and reset simulations, flow through detailed placement, early sign-off"
 	@echo "make bench          signoff run --only lock,design,bench,coverage,mutants"
 	@echo "make flow-place     synthesis to detailed placement (build/flow)"
 	@echo "make finish         clock trees, routing, fill and GDS; make views for the hand-off views"

@@ -121,13 +121,16 @@ flow-spares: $(FLOW_BUILD)/5_1_spares.odb
 flow-resize: $(FLOW_BUILD)/6_resize.odb
 flow-place: $(FLOW_BUILD)/7_detail_place.odb
 
-# CI: through global placement and the spares, then the guard in every mode,
-# the floorplan check and the spares check
-flow-ci: $(FLOW_BUILD)/5_1_spares.odb
+# CI: through the spares and detailed placement, then the guard in every mode and
+# the floorplan check on the global placement, and the spares check on the first
+# legal placement. Global placement may leave a cell over a macro (a buffer at
+# (392.5, 639.9) um inside u_rowbuf_l in the first build of release 3.1, 259 um
+# from a group), where no cell can stay.
+flow-ci: $(FLOW_BUILD)/7_detail_place.odb
 	@$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk flow-ci-check flow-check-floorplan \
 	  CHECK_ODB=$(FLOW_BUILD)/5_global_place.odb
 	@$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk flow-check-spares \
-	  CHECK_ODB=$(FLOW_BUILD)/5_1_spares.odb
+	  CHECK_ODB=$(FLOW_BUILD)/7_detail_place.odb
 
 # the guard alone, on the global placement as it stands
 flow-ci-check:
