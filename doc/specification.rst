@@ -348,7 +348,7 @@ cell                 count  fix that it serves
 
 The eleven cells have 24 inputs. Three ``sg13g2_tielo`` cells tie them low, eight pins each at most because of Liberty's fanout limit, and one ``sg13g2_tiehi`` holds the flop's reset inactive. A fix takes the tie cell's output for a constant it needs. Each group therefore has 15 cells, and every output is left open until a change puts the cell to use.
 
-The groups are placed after global placement by ``flow/spares.tcl``. Each logic cell is given to the unit of the nearest named register or cell across nets of up to 12 pins, and the units form six regions: the input and row buffer logic on the west, the compensator, the accumulator's north and south strips (split at the core's centre line), the correlator, and the curve output with the register port on the east. Each region first gets groups in proportion to its logic cells, out of 28. Groups are then added where a logic cell or a signal port would lie more than 210 um (Manhattan) from the nearest group, which leaves 20 um of the 250 um reach for bins and 20 um for the cells that later stages add or move (12 um in signoff_rebuild_9). The ports count with the logic because the resize stage, which comes after the spares, puts a buffer beside each of them. From release 2.0 each added group goes to the placeable point within half of that planning reach of the farthest bin that lies farthest from the groups placed so far, so that added groups do not cluster. A bin that no row reaches within the planning reach is served from the nearest row if that lies within 230 um, and one that no row reaches within 230 um is dropped with a warning for the check to report, so the loop ends. The accumulator strips, the east region and the die's edges span long distances with few cells, so most additions fall there, and the narrow channels between macros, whose rows are too short for a whole group, draw several groups to their mouths. Every site lies on a row that holds the whole group. The cells are named ``spare_gNN_REGION_*``, the gates and ties are dont_touch (so neither timing repair nor buffer removal changes them), and their tie nets are dont_touch too. The flop is left free, since a dont_touch flop stops the clock tree builder, and it has no timing path to repair.
+The groups are placed after global placement by ``flow/spares.tcl``. Each logic cell is given to the unit of the nearest named register or cell across nets of up to 12 pins, and the units form six regions: the input and row buffer logic on the west, the compensator, the accumulator's north and south strips (split at the core's centre line), the correlator, and the curve output with the register port on the east. Each region first gets groups in proportion to its logic cells, out of 28. Groups are then added where a logic cell or a signal port would lie more than 210 um (Manhattan) from the nearest group, which leaves 20 um of the 250 um reach for bins and 20 um for the cells that later stages add or move (12 um in signoff_rebuild_9). The ports count with the logic because the resize stage, which comes after the spares, puts a buffer beside each of them. From release 2.0 each added group goes to the placeable point within half of that planning reach of the farthest bin that lies farthest from the groups placed so far, so that added groups do not cluster. A bin that no row reaches within the planning reach is served from the nearest row if that lies within 230 um, and one that no row reaches within 230 um is dropped with a warning for the check to report, so the loop ends. Such bins lie on a macro or its keep-out, where global placement can leave a cell that detailed placement then moves, so ``make flow-check-spares`` judges the reach on a legal placement: the detailed placement in CI and the final database in ``make signoff``. The accumulator strips, the east region and the die's edges span long distances with few cells, so most additions fall there, and the narrow channels between macros, whose rows are too short for a whole group, draw several groups to their mouths. Every site lies on a row that holds the whole group. The cells are named ``spare_gNN_REGION_*``, the gates and ties are dont_touch (so neither timing repair nor buffer removal changes them), and their tie nets are dont_touch too. The flop is left free, since a dont_touch flop stops the clock tree builder, and it has no timing path to repair.
 
 The spare flop is a scan flop but is left out of the chains, with its clock, data, scan data and scan enable tied low. It holds no state of the design and drives nothing, so every flop that the function uses is still on a chain and the design is still fully scanned. A fix that puts the spare flop to use joins it to the chain of its domain in the same metal change, through its scan pins.
 
