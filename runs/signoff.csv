@@ -1,20 +1,23 @@
 name,figure,value
 pdaf_top,bench_band_cycles,1096
+pdaf_top,bench_band_cycles_118mhz,1096
 pdaf_top,bench_band_latency_cycles,2410
+pdaf_top,bench_band_latency_cycles_118mhz,2410
 pdaf_top,bench_row_cycles,1029
-pdaf_top,cell_area_um2,692007
+pdaf_top,bench_row_cycles_118mhz,1029
+pdaf_top,cell_area_um2,694612
 pdaf_top,core_area_um2,3.44943e+06
 pdaf_top,die_area_um2,3.53584e+06
-pdaf_top,excepted_endpoints,22810
+pdaf_top,excepted_endpoints,22808
 pdaf_top,exceptions,43
-pdaf_top,hold_slack_ns,0.101274
+pdaf_top,hold_slack_ns,0.091305
 pdaf_top,max_delays_ns,7.5
 pdaf_top,period_ns,8
-pdaf_top,power_mw,14.4704
-pdaf_top,setup_slack_ns,0.110255
-pdaf_top,synth_cells,40025
-pdaf_top,timed_endpoints,51109
-pdaf_top,wire_length_um,2.26726e+06
+pdaf_top,power_mw,14.5279
+pdaf_top,setup_slack_ns,0.215953
+pdaf_top,synth_cells,40251
+pdaf_top,timed_endpoints,51127
+pdaf_top,wire_length_um,2.29093e+06
 pdaf_top_saturate,bench_band_cycles,1096
 pdaf_top_saturate,bench_band_latency_cycles,2410
 pdaf_top_saturate,bench_row_cycles,1029
