@@ -1,7 +1,7 @@
 Runs
 =====
 
-One row for each run that decided something, with its record beside this table. WNS and TNS are setup slack at the slow corner in the func mode. Hold is the worst hold slack over the slow and fast corners, except in the first row, which has ideal clocks and only the slow corner. Area is the standard-cell area without macros or fill. Rows up to ``route_finish`` are the flow's own timing; the ``signoff_*`` rows are the sign-off command's, on its own extraction, over every mode, so their hold is the shift mode's. ``hold_at_macro_pins`` and ``clock_leaf_trials`` ran on a 2,296 x 1,537 um die, 3 um lower than the frozen outline. ``signoff_eco_trial`` failed routing, parasitics, antenna and LVS on the clock trunk's first net, which the ECO's reroute left open, and its DRC was stopped; its record is in ``signoff_first_pass.rst``. ``per_strip_trial`` ran sign-off's slack, electrical, clocks, placement, routing and antenna checks (and, on the ECO's database, DRC, LVS, equivalence, gate simulation, crossings, power, IR drop and faults, which passed; the goals check of that partial run had no bench figures to judge); its records are ``per_strip_trial.rst`` and ``eco_stage.rst``. ``signoff_rebuild_3`` was cut off by a machine shutdown before its sign-off ended; its sign-off row is the release run's on the same build, which failed only the record check against the older ``signoff.csv`` (``signoff_rebuild_3.rst``). ``signoff_rebuild_4`` repeated it on another machine, with the same figures, and is the run of record of release 1.0 (``signoff_rebuild_4.rst``). The release 1.1 rows follow. ``release_1_1_trial`` built the release 1.1 flow at commit 0fd04b8 in a working copy on a machine that was later replaced; its figures were copied from its logs before that (``eco_test_modes.rst``, ``port_budgets.rst``), and the columns marked "not kept" were not copied. Its global-route row read the outside trees' lag from the placement's estimate, which the stage then fixed. ``signoff_rebuild_5`` was the record run of 0fd04b8, cut off with its machine while its sign-off ran; its own checks found the spares' reach and the spare-flop count (``spares.rst``). ``signoff_rebuild_6`` is the run of record of release 1.1 (``signoff_rebuild_6.rst``); its hold column at global route and finish is the flow's func figure, and at sign-off the shift mode's at the fast corner. ``release_1_0_rebuild`` rebuilt release 1.0 from a fresh clone of b28ed0b with ``make signoff`` beside the release 1.1 run, on the same machine: every sign-off figure equalled ``signoff_rebuild_4``'s, every own check passed, and only the record check failed, since b28ed0b carries the ``signoff.csv`` of ``signoff_rebuild_2``; the same build checked out at ebc71fa (same build inputs, no stage redone) then passed ``make signoff`` with 31 checks, record 18 of 18; its database gave the before figures of ``port_budgets.rst``. The release 1.2 rows follow. ``saturate_trial`` is ``make eco`` and a whole sign-off run of the change's configuration on a copy of signoff_rebuild_6's build, which failed only ``frozen`` (base layers) and ``record`` (no row yet), before the pending rows and the change's fault were added; its finish row is the flow's func figure. ``signoff_rebuild_7`` is the run of record of releases 1.1 and 1.2 (``signoff_rebuild_7.rst``): release 1.1's sign-off passed with every figure of signoff_rebuild_6, and release 1.2's is open on the base layers and cells_added alone (``release_1_2_change.rst``). The release 1.3 rows follow. ``change_trial`` is ``make eco`` of release 1.3's change stage on the working build, whose release 1.1 database is byte-identical to signoff_rebuild_7's, with two whole sign-off runs of the change's configuration: the first route failed only routing and DRC (nine Metal2 spacings beside held patches and one Metal3 minimum area), and the route with held patches passed, 32 checks (``release_1_3_change.rst``); its change rows are the design's figures in func of ``scripts/change_timing.sh`` on the flow's extraction, and their DRC count is the router's checker on the changed area. ``signoff_rebuild_8`` is the run of record of releases 1.1 and 1.3 (``signoff_rebuild_8.rst``). The release 2.0 rows follow, each with its power in runs/power_recovery.rst. ``power_baseline`` built release 1.1's RTL with the counters folded in (20.70 mW, runs/power_breakdown.rst). ``gating_trial_1`` was stopped after the clock tree stage, whose latest clk_core pins stood at 3.29 ns on placement parasitics. ``gating_trial_2`` read 14.10 mW and failed hold in shift and one capacitance. ``gating_trial_3`` is gating_trial_2's build from its ECO on, with the ECO's new margins. ``signoff_rebuild_9`` is the run of record of release 2.0's commit d02716b, whose sign-off passed and whose own checks failed the reset clear arcs and the spares' reach (``signoff_rebuild_9.rst``). ``reset_repair_trial`` ran the ECO stage's func session of commit ce6bbd2 on signoff_rebuild_9's capture database, its hold the flow's func figure at the fast corner (``reset_clear_repair.rst``); ``spares_margin_trial``, the spares stage alone on the same run's global placement, has no timing row (``spares.rst``). ``signoff_rebuild_10``, the record run of commit ce6bbd2 from a fresh clone, stopped in the ECO's func session: repair_design could not put a buffer before the GATE pin of ``u_correlate.g_group[0]``'s clock gate, which the session held dont_touch (RSZ-3006); its row is the session's figures before repair, on the flow's extraction. Commit 2e59712 leaves the integrated clock gates free. ``eco_gate_trial`` ran 2e59712's func session on signoff_rebuild_10's capture database (``reset_clear_repair.rst``). ``signoff_rebuild_11`` is the run of record of release 2.0, commit 2e59712 from a fresh clone, whose sign-off and own checks all passed (``signoff_rebuild_11.rst``). The release 3.0 rows follow, at clk_core's 8.0 ns. ``speed_grade_paths`` timed release 2.0's final database with the new constraints on its own sign-off extraction, without a rebuild (``speed_grade_paths.rst``). ``grade_trial_1`` built release 2.0's design at 8.0 ns, and its sign-off row is the corners, parasitics, slack and power checks alone (``grade_trial_1.rst``). ``signoff_rebuild_12`` is the first record run of release 3.0, which failed one capacitance (``signoff_rebuild_12.rst``). ``signoff_rebuild_13`` is the run of record of release 3.0, commit 4a4fe3c from a fresh clone, whose sign-off and own checks all passed (``signoff_rebuild_13.rst``).
+One row for each run that decided something, with its record beside this table. WNS and TNS are setup slack at the slow corner in the func mode. Hold is the worst hold slack over the slow and fast corners, except in the first row, which has ideal clocks and only the slow corner. Area is the standard-cell area without macros or fill. Rows up to ``route_finish`` are the flow's own timing; the ``signoff_*`` rows are the sign-off command's, on its own extraction, over every mode, so their hold is the shift mode's. ``hold_at_macro_pins`` and ``clock_leaf_trials`` ran on a 2,296 x 1,537 um die, 3 um lower than the frozen outline. ``signoff_eco_trial`` failed routing, parasitics, antenna and LVS on the clock trunk's first net, which the ECO's reroute left open, and its DRC was stopped; its record is in ``signoff_first_pass.rst``. ``per_strip_trial`` ran sign-off's slack, electrical, clocks, placement, routing and antenna checks (and, on the ECO's database, DRC, LVS, equivalence, gate simulation, crossings, power, IR drop and faults, which passed; the goals check of that partial run had no bench figures to judge); its records are ``per_strip_trial.rst`` and ``eco_stage.rst``. ``signoff_rebuild_3`` was cut off by a machine shutdown before its sign-off ended; its sign-off row is the release run's on the same build, which failed only the record check against the older ``signoff.csv`` (``signoff_rebuild_3.rst``). ``signoff_rebuild_4`` repeated it on another machine, with the same figures, and is the run of record of release 1.0 (``signoff_rebuild_4.rst``). The release 1.1 rows follow. ``release_1_1_trial`` built the release 1.1 flow at commit 0fd04b8 in a working copy on a machine that was later replaced; its figures were copied from its logs before that (``eco_test_modes.rst``, ``port_budgets.rst``), and the columns marked "not kept" were not copied. Its global-route row read the outside trees' lag from the placement's estimate, which the stage then fixed. ``signoff_rebuild_5`` was the record run of 0fd04b8, cut off with its machine while its sign-off ran; its own checks found the spares' reach and the spare-flop count (``spares.rst``). ``signoff_rebuild_6`` is the run of record of release 1.1 (``signoff_rebuild_6.rst``); its hold column at global route and finish is the flow's func figure, and at sign-off the shift mode's at the fast corner. ``release_1_0_rebuild`` rebuilt release 1.0 from a fresh clone of b28ed0b with ``make signoff`` beside the release 1.1 run, on the same machine: every sign-off figure equalled ``signoff_rebuild_4``'s, every own check passed, and only the record check failed, since b28ed0b carries the ``signoff.csv`` of ``signoff_rebuild_2``; the same build checked out at ebc71fa (same build inputs, no stage redone) then passed ``make signoff`` with 31 checks, record 18 of 18; its database gave the before figures of ``port_budgets.rst``. The release 1.2 rows follow. ``saturate_trial`` is ``make eco`` and a whole sign-off run of the change's configuration on a copy of signoff_rebuild_6's build, which failed only ``frozen`` (base layers) and ``record`` (no row yet), before the pending rows and the change's fault were added; its finish row is the flow's func figure. ``signoff_rebuild_7`` is the run of record of releases 1.1 and 1.2 (``signoff_rebuild_7.rst``): release 1.1's sign-off passed with every figure of signoff_rebuild_6, and release 1.2's is open on the base layers and cells_added alone (``release_1_2_change.rst``). The release 1.3 rows follow. ``change_trial`` is ``make eco`` of release 1.3's change stage on the working build, whose release 1.1 database is byte-identical to signoff_rebuild_7's, with two whole sign-off runs of the change's configuration: the first route failed only routing and DRC (nine Metal2 spacings beside held patches and one Metal3 minimum area), and the route with held patches passed, 32 checks (``release_1_3_change.rst``); its change rows are the design's figures in func of ``scripts/change_timing.sh`` on the flow's extraction, and their DRC count is the router's checker on the changed area. ``signoff_rebuild_8`` is the run of record of releases 1.1 and 1.3 (``signoff_rebuild_8.rst``). The release 2.0 rows follow, each with its power in runs/power_recovery.rst. ``power_baseline`` built release 1.1's RTL with the counters folded in (20.70 mW, runs/power_breakdown.rst). ``gating_trial_1`` was stopped after the clock tree stage, whose latest clk_core pins stood at 3.29 ns on placement parasitics. ``gating_trial_2`` read 14.10 mW and failed hold in shift and one capacitance. ``gating_trial_3`` is gating_trial_2's build from its ECO on, with the ECO's new margins. ``signoff_rebuild_9`` is the run of record of release 2.0's commit d02716b, whose sign-off passed and whose own checks failed the reset clear arcs and the spares' reach (``signoff_rebuild_9.rst``). ``reset_repair_trial`` ran the ECO stage's func session of commit ce6bbd2 on signoff_rebuild_9's capture database, its hold the flow's func figure at the fast corner (``reset_clear_repair.rst``); ``spares_margin_trial``, the spares stage alone on the same run's global placement, has no timing row (``spares.rst``). ``signoff_rebuild_10``, the record run of commit ce6bbd2 from a fresh clone, stopped in the ECO's func session: repair_design could not put a buffer before the GATE pin of ``u_correlate.g_group[0]``'s clock gate, which the session held dont_touch (RSZ-3006); its row is the session's figures before repair, on the flow's extraction. Commit 2e59712 leaves the integrated clock gates free. ``eco_gate_trial`` ran 2e59712's func session on signoff_rebuild_10's capture database (``reset_clear_repair.rst``). ``signoff_rebuild_11`` is the run of record of release 2.0, commit 2e59712 from a fresh clone, whose sign-off and own checks all passed (``signoff_rebuild_11.rst``). The release 3.0 rows follow, at clk_core's 8.0 ns. ``speed_grade_paths`` timed release 2.0's final database with the new constraints on its own sign-off extraction, without a rebuild (``speed_grade_paths.rst``). ``grade_trial_1`` built release 2.0's design at 8.0 ns, and its sign-off row is the corners, parasitics, slack and power checks alone (``grade_trial_1.rst``). ``signoff_rebuild_12`` is the first record run of release 3.0, which failed one capacitance (``signoff_rebuild_12.rst``). ``signoff_rebuild_13`` is the run of record of release 3.0, commit 4a4fe3c from a fresh clone, whose sign-off and own checks all passed (``signoff_rebuild_13.rst``). The release 3.1 rows follow. ``mend_trial_1`` built the mended RTL in the working build, and its sign-off row is every check but DRC, LVS and the bench's, which failed clocks and electrical (``mend_trial_1.rst``). ``mend_trial_2`` rebuilt it from the clock tree stage with the first fixes and was stopped after the ECO; its ECO hold, like mend_trial_1's, is the ``reg_rdata[17]`` port in the flow's two-corner session (``mend_trial_2.rst``). ``signoff_rebuild_14`` is the run of record of release 3.1: a fresh clone of b7981a9, whose ECO stage and everything after it were redone at 4835319, then ran ``make signoff`` at 826bd77 with the same build inputs, and its sign-off and own checks all passed (``signoff_rebuild_14.rst``).
 
 =====================  ==========================  ========  ========  =========  ========  ==========  ===========
 run                    stage                       WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC count   area (um2)
@@ -73,6 +73,13 @@ signoff_rebuild_12     sign-off, record run        +0.111    0.000     +0.101   
 signoff_rebuild_13     global route, repaired      +0.121    0.000     +0.100     0         not run     not read
 signoff_rebuild_13     ECO func, flow extraction   +0.129    0.000     +0.099     0         0 (router)  not read
 signoff_rebuild_13     sign-off, run of record     +0.110    0.000     +0.101     0         0           692,007
+mend_trial_1           global route, repaired      +0.032    0.000     +0.100     0         not run     not read
+mend_trial_1           ECO func, flow extraction   +0.235    0.000     -0.220     0         0 (router)  not read
+mend_trial_1           sign-off, part              +0.205    0.000     +0.084     0         not run     694,414
+mend_trial_2           global route, repaired      +0.015    0.000     +0.100     0         not run     not read
+mend_trial_2           ECO func, flow extraction   +0.041    0.000     -0.224     0         0 (router)  not read
+signoff_rebuild_14     ECO second round, flow      +0.229    0.000     +0.101     0         0 (router)  not read
+signoff_rebuild_14     sign-off, run of record     +0.216    0.000     +0.091     0         0           694,612
 =====================  ==========================  ========  ========  =========  ========  ==========  ===========
 
 ``signoff.csv`` beside this table is generated: ``make signoff SIGNOFF_FLAGS=--record`` (``signoff run --record``) wrote it, release 1.1's rows in ``signoff_rebuild_6`` (they were ``signoff_rebuild_4``'s before, and ``signoff_rebuild_7`` wrote them again unchanged) and release 1.2's configuration rows in ``signoff_rebuild_7``, and the sign-off's record check compares later runs with it.
