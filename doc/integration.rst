@@ -75,12 +75,12 @@ Insertion is measured from the port to the flops and macro clock pins behind eac
 ========  ========  ===============================  ===============================  ===============================
 domain    clock     func, slow, 5% OCV               func, fast, 5% OCV               shift, slow (scan_clk)
 ========  ========  ===============================  ===============================  ===============================
-clk_core  clk_core  2.112, 2.208, 2.328 (0.216)      0.778, 0.818, 0.854 (0.075)      2.126, 2.222, 2.342 (0.216)
-clk_rd    clk_rd    2.531, 2.571, 2.610 (0.079)      0.910, 0.921, 0.933 (0.023)      2.561, 2.600, 2.639 (0.079)
-clk_reg   clk_reg   2.110, 2.285, 2.366 (0.256)      0.764, 0.826, 0.859 (0.095)      2.093, 2.268, 2.349 (0.256)
+clk_core  clk_core  2.133, 2.223, 2.375 (0.242)      0.772, 0.819, 0.877 (0.105)      2.141, 2.231, 2.383 (0.242)
+clk_rd    clk_rd    2.456, 2.516, 2.688 (0.232)      0.885, 0.908, 0.957 (0.072)      2.485, 2.545, 2.717 (0.232)
+clk_reg   clk_reg   1.955, 2.080, 2.159 (0.204)      0.703, 0.753, 0.778 (0.075)      1.995, 2.120, 2.199 (0.204)
 ========  ========  ===============================  ===============================  ===============================
 
-These are the flops' figures from the views' insertion report of signoff_rebuild_13, the run of record of release 3.0, which lists each macro clock pin beside them (clk_core's macros at 2.176 to 2.249 ns, slow). In capture they differ from func by 0.004 ns at most, and clk_reg's domain then captures on scan_clk. The project's own clock report on the same database, on sign-off's extraction with flops and macro pins together, gives clk_core 2.107 to 2.323 ns and clk_rd 2.478 to 2.609 ns, so the 2.7 ns limit holds by 0.091 ns.
+These are the flops' figures from the views' insertion report of signoff_rebuild_14, the run of record of release 3.1, on the flow's extraction, which lists each macro clock pin beside them (clk_core's macros at 2.153 to 2.361 ns, slow). In capture they differ from func by 0.004 ns at most, and clk_reg's domain then captures on scan_clk. The project's own clock report on the same database, on sign-off's extraction with flops and macro pins together, gives clk_core 2.126 to 2.371 ns and clk_rd 2.439 to 2.688 ns, so the 2.7 ns limit holds by 0.012 ns at clk_rd's latest pin (``u_input.frame_count[3]``).
 
 The readout launches ``pix_*`` on a clk_rd tree built to 2.7 ns of insertion at the slow corner, and the packer's clk_core tree is built to the same 2.7 ns. The block's budgets already allow for that (see below), so the top needs no hold or setup repair on these ports as long as its trees keep to the figures stated there.
 
@@ -250,18 +250,18 @@ Liberty against the block, 96 arcs             pass, worst 0.15%                
 State of the block
 ------------------
 
-The views come from the run of record of release 3.0, signoff_rebuild_13, which passed every check of the sign-off command, the lock check among them, and every own check of the project (runs/signoff_rebuild_13.rst):
+The views come from the run of record of release 3.1, signoff_rebuild_14, which passed every check of the sign-off command, the lock check among them, and every own check of the project (runs/signoff_rebuild_14.rst):
 
 =========================================  ====================================================  ==================
 figure                                     value                                                 run
 =========================================  ====================================================  ==================
-clk_core period                            8.0 ns (125 MHz)                                      signoff_rebuild_13
-setup slack, all modes, slow corner        +0.110 ns (``crv_ready``)                             signoff_rebuild_13
-hold slack, all modes, fast                +0.101 ns                                             signoff_rebuild_13
-power on the workload                      14.47 mW                                              signoff_rebuild_13
-spare cells                                870 in 58 groups (``spare_g*``)                       signoff_rebuild_13
+clk_core period                            8.0 ns (125 MHz)                                      signoff_rebuild_14
+setup slack, all modes, slow corner        +0.216 ns                                             signoff_rebuild_14
+hold slack, all modes, fast                +0.091 ns (shift)                                     signoff_rebuild_14
+power on the workload                      14.53 mW                                              signoff_rebuild_14
+spare cells                                990 in 66 groups (``spare_g*``)                       signoff_rebuild_14
 =========================================  ====================================================  ==================
 
-With the outside trees at the figures of Port budgets, every port group has positive setup and hold slack at every corner on the flow's extraction (``make port-slack``): ``crv_ready`` keeps +0.123 ns of setup at the slow corner and +0.117 ns of hold at the fast corner, and the stream outputs +0.434 ns of hold at the fast corner. That margin is what the top's own skew between its trees and the block's reference may use; the top needs no repair on these ports while its trees keep to the stated figures and arrive no earlier than the block's mean.
+With the outside trees at the figures of Port budgets, every port group has positive setup and hold slack at every corner on the flow's extraction (``make port-slack``): ``crv_ready`` keeps +0.229 ns of setup at the slow corner and +0.122 ns of hold at the fast corner, and the stream outputs +0.424 ns of hold at the fast corner. That margin is what the top's own skew between its trees and the block's reference may use; the top needs no repair on these ports while its trees keep to the stated figures and arrive no earlier than the block's mean.
 
 Spare cells for a metal-only change are named ``spare_gNN_REGION_*``: each group has two inverters, two NAND2, a NOR2, an AND2, an XOR2, a MUX2, an A21OI, a BUF_4, a scan flop and its tie cells, with inputs tied and outputs open (doc/specification.rst, Spare cells). A change that uses one removes its tie connection, wires it in the metal layers, and must rerun sign-off; a spare flop put to use joins its domain's scan chain in the same change.
