@@ -3,6 +3,30 @@ Release notes
 
 A release of ``pdaf_top`` is the final database, GDS and hand-off views that ``make signoff`` builds from RTL at a named commit. Each release is named by the first commit that rebuilds to SIGNOFF PASS. Its run of record is the clean ``make signoff`` whose figures it carries, and that run may have built an earlier commit with the same build inputs. ``runs/table.rst`` lists every run.
 
+Release 3.1
+-----------
+
+Release 3.1 mends three faults of release 3.0's RTL and adds the customer's 118 MHz to the bench, in one full-layer revision built from RTL. The clocks, the limits, the outline, the function at the ports in normal operation and the cycle counts are those of release 3.0.
+
+- ``reg_rdata`` changes only at the edge that raises ``reg_ack``. A status read or a gain write kept the crossed value from the moment its handshake ended, two to four cycles before the acknowledge.
+- A row request that is pending when ``rst_core_n`` ends is taken as new, with its frame-start flag. The core now takes no request until its enable synchroniser has filled, nor while an enable rise is pending.
+- The row request's flags and the ``BAND_ROWS``, ``FRAME_ROWS`` and ``BLACK_LEVEL`` registers have no asynchronous clear, so that a reset of their domain alone can't change them while another domain samples them. The three registers take their reset values at the first clk_reg edge after the reset.
+- The bench runs the workload at 8.474 ns as well as 8.0 ns, and the backpressure and reset runs at both, with a row that starts as soon as a waiting request completes. A monitor checks ``reg_rdata`` on every clk_reg edge of every run.
+- The clock tree halves wide leaf groups behind clk_core's gates, and the ECO ends with a second func round on its rerouted result: the driver fix, now for any logic driver, then setup and hold repair (runs/mend_trial_1.rst, runs/mend_trial_2.rst).
+- CI's spares check runs on the detailed placement, since global placement can leave a cell over a macro.
+
+The metal-only change stage stays in the tree, outside the build and CI, and runs at commit 6d66602.
+
+Release 3.1 stands at commit **1ea15ee**, the first commit that holds its run of record's ``runs/signoff.csv``. The run of record, **signoff_rebuild_14** (``runs/signoff_rebuild_14.rst``), started as ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of b7981a9 with the lock folder beside it and an empty ``build/``. Its ECO stage and everything after it were redone at 4835319 after the fixes of runs/mend_trial_2.rst, and ``make signoff SIGNOFF_FLAGS=--record`` then ran at 826bd77, which has the same build inputs, with no stage redone. Its sign-off run gave **SIGNOFF PASS** with 30 checks passed, and every own check passed. Setup is +0.216 ns and hold +0.091 ns, and power on the workload at 8.0 ns is **14.53 mW** against 17.4 mW. The bench gives 1,029, 1,096 and 2,410 cycles at 8.0 ns and at 8.474 ns. ``signoff run --release`` on the same build, with the checkout at 1ea15ee, gave **SIGNOFF PASS** with 31 checks (record 21 of 21).
+
+To rebuild release 3.1, beside the present lock::
+
+    git clone REPOSITORY pdaf_top && cd pdaf_top
+    git checkout 1ea15ee
+    signoff lock
+    make signoff                    # with build/ empty
+    signoff run signoff/pdaf_top.toml --release --out build/signoff-release
+
 Release 3.0
 -----------
 

@@ -12,7 +12,11 @@ A fresh clone of b7981a9 beside the lock, with an empty build, started ``make si
     SIGNOFF PASS pdaf_top: 30 passed; not applicable: frozen, rebuilt, levels, record
     own checks exit 0, signoff run exit 0
 
-``runs/signoff.csv`` from this run was committed alone as 1ea15ee, which changes no build input, and ``signoff run signoff/pdaf_top.toml --release`` then ran on the same build with the checkout there.
+``runs/signoff.csv`` from this run was committed alone as 1ea15ee, which changes no build input. ``signoff run signoff/pdaf_top.toml --release`` then ran on the same build with the checkout there, from 16:41 to 17:06::
+
+    PASS  drc          3 of 3 items passed, 751 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pdaf_top: 31 passed; not applicable: frozen, rebuilt, levels
 
 Sign-off figures
 ----------------
